@@ -1,0 +1,455 @@
+Jalandhar-XPIC specification
+============================
+
+Jalandhar-XPIC cancels cross-polar interference for one dual-polarized beam
+pair of the payload processor. It sits between the channelizer (west) and the
+routing switch (east). It takes 64-sample bursts of H and V samples, forms
+128-point overlap-save frames, transforms them, applies a 2x2 canceller per
+bin whose cross weights adapt every block, transforms back, and streams the 64
+valid samples of each frame to the switch.
+
+The block is flat, in the IHP SG13G2 PDK, clocked at 136 MHz, with 14 SRAM
+macros. Port names, registers and TAP instructions are listed in the interface
+specification (``doc/interface.rst``). This document fixes the function, the
+arithmetic, the schedule, the modes and the floorplan.
+
+Data flow
+---------
+
+Eight channels share the block. Each channel delivers one burst per slot of
+1,024 core cycles, so the block carries 8.5 MS/s per polarization in all. A
+frame passes through five units, and each unit hands it on when it has
+finished with it and the next unit has a free buffer. There is no slot timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``xpic_input``
+     - accepts a burst, reads the channel's previous 64 samples from the
+       overlap buffer, writes the new ones back, loads the 128-point frame into
+       a forward bank pair
+   * - Forward transform
+     - ``xpic_fft`` (``INVERSE = 0``)
+     - 128-point radix-2 decimation in frequency, in place, one butterfly per
+       cycle
+   * - Weight unit
+     - ``xpic_weight``
+     - computes Y for every bin, writes it to an inverse bank pair, updates the
+       two cross weights
+   * - Inverse transform
+     - ``xpic_fft`` (``INVERSE = 1``)
+     - as forward, with conjugate twiddles and its own scaling
+   * - Output stage
+     - ``xpic_output``
+     - drops time samples 0 to 63, rounds and saturates samples 64 to 127,
+       streams them
+   * - Frame scheduler
+     - ``xpic_sched``
+     - tracks which bank pair holds which frame and channel, starts each unit
+   * - Register file
+     - ``xpic_regs``
+     - per-channel step and freeze, status, weight window, MBIST control
+   * - Bus slave
+     - ``xpic_ahb``
+     - AHB-Lite on ``fabric_clk``, passes each access to the register file
+   * - MBIST controller
+     - ``xpic_mbist``
+     - March C- on all 14 macros through their BIST ports
+   * - TAP
+     - ``xpic_tap``
+     - IEEE 1149.1 controller on ``tap_tck``
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through the wrappers ``xpic_sram_1p_256x48``, ``xpic_sram_2p_256x32``,
+``xpic_sram_1p_256x64``, ``xpic_clock_gate``, ``xpic_sync`` and
+``xpic_reset_sync``.
+
+The transform engines do one butterfly per cycle (``BUTTERFLIES = 1``). One
+butterfly per cycle already uses all four ports of a bank pair. Two would need
+eight port operations per cycle, and the PDK has no two-port macro wider than
+32 bits, so the value 2 would need four more banks per engine (22 macros in
+place of 14). The value is fixed at 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_ovl_0``, ``u_ovl_1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - previous 64 samples of each channel, even sample indices in
+       ``u_ovl_0`` and odd ones in ``u_ovl_1``, address = channel x 32 +
+       index / 2
+   * - ``u_fwd_bank_0`` to ``u_fwd_bank_3``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - forward frames, pair A = banks 0 and 1, pair B = banks 2 and 3
+   * - ``u_wgt_bank_0`` to ``u_wgt_bank_3``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - w_HV and w_VH of one bin in one word, bank = channel / 2, address =
+       (channel mod 2) x 128 + bin
+   * - ``u_inv_bank_0`` to ``u_inv_bank_3``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - inverse frames, pairs as forward
+
+Word formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+   * - overlap word
+     - [47:36] H I, [35:24] H Q, [23:12] V I, [11:0] V Q (12-bit two's
+       complement)
+   * - bank word
+     - [31:16] I, [15:0] Q (16-bit two's complement)
+   * - weight word
+     - [63:48] w_HV I, [47:32] w_HV Q, [31:16] w_VH I, [15:0] w_VH Q
+
+Within a bank pair, point p (7 bits, the position in the in-place array) is
+stored in bank parity(p), the XOR of its seven bits, at address
+{polarization, p[6:1]}, where polarization is 0 for H and 1 for V. The upper
+128 words of each bank are not used. The two points of every radix-2 butterfly
+differ in one bit and so lie in different banks.
+
+Every macro input, functional and BIST, is launched from a falling-edge
+register inside its wrapper, because the macros' input hold time at the slow
+corner (about 1.0 ns on ``DIN`` and 0.85 to 1.0 ns on ``ADDR``) exceeds the
+clock-to-output time of a rising-edge flop. A client drives a wrapper input
+only from a register, or through one 2:1 or 3:1 multiplexer of registers, so
+the half-cycle path into the wrapper carries no other logic. ``DOUT`` is
+captured by a rising-edge register in the wrapper. A read issued by a client
+in cycle t is performed by the macro at the rising edge of cycle t+1 and its
+data is in the wrapper's output register from cycle t+2. The macros' ``A_DLY``
+and ``B_DLY`` pins are tied to 1 and their bit masks to all ones.
+
+While ``test_mode`` and ``scan_enable`` are both high, every wrapper holds its
+macro's ``MEN`` and ``BIST_MEN`` pins low, so the macros keep their contents
+during scan shift and a scan pattern can write a word through the functional
+pins and read it back in a later capture.
+
+Arithmetic
+----------
+
+All values are two's complement. ``rc(v, n)`` is v / 2^n rounded to the
+nearest integer, ties to even (convergent rounding). ``rc(v, 0)`` is v.
+
+Frame load
+  The frame of channel c holds the previous burst of c at points 0 to 63 and
+  the new burst at points 64 to 127, in natural order. A 12-bit sample x is
+  stored as x x 8 (``x << 3``) in both I and Q.
+
+Transform
+  Seven stages s = 0 to 6. Stage s pairs point p with p + span, span = 64 >>
+  s, for every p whose bit (6 - s) is 0. The twiddle index is j = (p mod
+  span) << s. With A at p and B at p + span:
+
+  * S = A + B and D = A - B (complex, 17 bits)
+  * A' = rc(S, k_s)
+  * B' = rc(D x W_j, 15 + k_s), where the complex product is formed exactly
+    (Dr Wr - Di Wi, Dr Wi + Di Wr)
+
+  The twiddle table has 64 entries, W_j = (round(32767 cos(2 pi j / 128)),
+  -round(32767 sin(2 pi j / 128))), rounded half away from zero. The inverse
+  transform uses the conjugate (the sign of the imaginary part is inverted).
+  The scaling bits k_s are 1 for all seven forward stages, and 1, 1, 0, 0, 0,
+  0, 0 for inverse stages 0 to 6. After the forward transform bin k of the
+  frame lies at point bitrev7(k).
+
+Canceller
+  For bin k of channel c, with weights w_HV and w_VH (16 bits, 15 fraction
+  bits, so 0x2000 is 0.25):
+
+  * Y_H = X_H + rc(w_HV x X_V, 15)
+  * Y_V = X_V + rc(w_VH x X_H, 15)
+
+  The complex products are exact before rounding. Y_H and Y_V are written to
+  point k of the inverse bank pair, so the inverse transform sees its input in
+  natural order.
+
+Weight update
+  The update uses the X and Y of the same bin and block, and the result serves
+  the channel's next block. For w_HV:
+
+  * P_V = X_V,I^2 + X_V,Q^2 (31 bits, unsigned)
+  * if P_V = 0 the weight keeps its value
+  * e_V = floor(log2(P_V)), from 0 to 30
+  * G = Y_H x conj(X_V) = (Y_H,I X_V,I + Y_H,Q X_V,Q, Y_H,Q X_V,I - Y_H,I
+    X_V,Q), exact
+  * shift = max(e_V + step_c - 15, 0)
+  * delta = (G + 2^(shift-1)) >> shift for shift > 0, and G for shift = 0
+    (each component, arithmetic shift)
+  * candidate = w_HV - delta (each component, exact)
+  * if candidate,I^2 + candidate,Q^2 <= 12288^2 (the disc of radius 0.375),
+    w_HV becomes candidate, else w_HV keeps its value
+
+  w_VH is updated likewise with Y_V, X_H and e_H. The quotient
+  G / 2^(e_V + step_c) is in weight units, and the weights have 15 fraction
+  bits, so the shift is reduced by 15 to land in weight LSBs. The shift is
+  not allowed below 0, which slows adaptation on bins whose power is below
+  2^(15 - step_c). A frozen channel keeps both weights for every bin. Step and
+  freeze are sampled once per block, when the weight unit starts the channel.
+
+Output
+  Time sample n of the frame lies at point bitrev7(n) of the inverse pair
+  after the inverse transform. Samples n = 64 to 127 are sent in order as
+  ``sat12(rc(y, 1))``, where sat12 limits to -2048 to 2047.
+
+Weight range and scaling
+  The cross weights are limited to a disc of radius 0.375. A weight of
+  magnitude 0.355 (9 dB isolation) is then reachable at every phase. The
+  scaling follows from the largest value each stage can reach for any 12-bit
+  input and any weight in the disc:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Point in the chain
+       - Bound on magnitude
+       - Reason
+     * - loaded sample
+       - 23,170
+       - 2,896 (a full-scale complex sample) x 8
+     * - forward stage outputs
+       - 23,170
+       - every forward stage halves, and a butterfly at most doubles
+     * - Y_H, Y_V
+       - 31,859
+       - 23,170 x (1 + 0.375)
+     * - inverse stages 0 and 1
+       - 31,859
+       - halved, so at most the largest input
+     * - inverse stages 2 to 6
+       - 30,367
+       - the intermediate values of a decimation-in-frequency inverse are
+         normalized partial spectra of the final output, which is at most
+         8 x 2,896 x (1 + sqrt(128) x 0.375) before the two halvings
+     * - y before output rounding
+       - 30,367
+       - as above, so one fraction bit remains
+
+  Every bound is below 32,767 with margin for rounding, so no stage can
+  overflow. The reference model checks the bounds at the range limits. With
+  zero weights the round trip is not exact, because each stage rounds. The
+  model measures the error (see Reference model).
+
+Frame schedule
+--------------
+
+Every bank pair holds one frame and is owned by one unit at a time, because
+the loader and the engines each need all four ports and the macros have no
+collision logic. Frames are numbered in arrival order. Frame f uses forward
+pair f mod 2, owned in turn by the loader, the forward engine and the weight
+unit, and inverse pair f mod 2, owned in turn by the weight unit, the inverse
+engine and the output stage. A pair returns to its first owner only when its
+last owner has finished with it. Every unit handles frames in order.
+
+Input stage
+  For each input index n the loader writes H and V of point n (old) and point
+  n + 64 (new), which lie in different banks, so it uses all four ports of the
+  pair. Each overlap macro alternates a read of the old sample and a write of
+  the new one, and the even and odd macros are offset by one cycle, so the
+  input accepts one sample per cycle.
+
+Transform engines
+  Each stage issues the 64 butterflies of H, then the 64 of V. A stage of one
+  polarization therefore starts at least 65 cycles after the previous stage of
+  that polarization issued its last butterfly, so a read-to-write latency of
+  up to 64 cycles costs no stall. Each cycle reads one point from each bank on
+  port A and writes one point to each bank on port B. A frame takes 896
+  butterfly cycles and one drain.
+
+Weight unit
+  The weight unit handles one bin every two cycles, because each weight macro
+  is single-port and alternates the read of a bin's weights with the write of
+  an earlier bin's update. It reads X_H[k] and X_V[k] in one cycle from the
+  two ports of bank parity(k) of the forward pair, and writes Y_H[k] and Y_V[k]
+  to the two ports of bank parity(k) of the inverse pair. Bins go in order 0
+  to 127.
+
+Output stage
+  The output stage reads H and V of one sample per cycle from the two ports of
+  one inverse bank and holds enough read data to stop and restart with
+  ``out_ready`` without a gap.
+
+Budget
+  .. list-table::
+     :header-rows: 1
+
+     * - Step
+       - Cycles
+     * - load of 64 samples
+       - 64
+     * - forward transform
+       - 960 at most
+     * - weight unit
+       - about 280
+     * - inverse transform
+       - 960 at most
+     * - last input sample to first output, bursts back to back
+       - about 2,820 in steady state, 3,100 at worst, against 4,096
+
+  The two engines need 960 of every 1,024 cycles, which meets one block per
+  1,024 cycles. A forward pair stays busy for load, transform and weight read
+  (about 1,300 cycles), so back-to-back bursts wait for a pair, and
+  ``in_ready`` is low meanwhile. The testbench's workload run measures both
+  figures.
+
+Bursts
+------
+
+``in_first`` marks sample 0 of a burst, and ``in_chan`` is taken with it.
+The rules for bursts that break this pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - short burst (``in_first`` before 64 samples)
+     - the partial burst is discarded and ``STATUS.short_burst`` is set. The
+       overlap buffer of its channel then holds the samples that arrived at
+       their indices and the older samples above them. The new burst starts
+       at once
+   * - long burst (a sample after the 64th without ``in_first``)
+     - the extra samples are accepted and dropped, ``STATUS.long_burst`` is set
+   * - sample without a burst (no ``in_first`` since reset or since the last
+       burst ended)
+     - accepted and dropped, ``STATUS.long_burst`` is set
+   * - interrupted burst (``in_valid`` low within a burst)
+     - normal, the burst continues with the next valid sample
+   * - same channel in two consecutive bursts
+     - normal, the second burst sees the first as its previous samples and
+       the weights that the first block produced
+
+A discarded burst takes no frame number and never reaches the forward
+engine.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Drives
+   * - ``core_clk``
+     - 136 MHz (7.353 ns)
+     - all datapath units, ``xpic_regs``, ``xpic_mbist``, all 14 macros
+   * - ``fabric_clk``
+     - 50 MHz (20 ns)
+     - ``xpic_ahb``
+   * - ``tap_tck``
+     - 20 MHz (50 ns)
+     - ``xpic_tap``
+
+The three clocks are asynchronous. Each crossing uses a two-flop
+``xpic_sync`` on a request or acknowledge, with its data held stable until the
+acknowledge returns. The holding registers of a crossing have no reset.
+
+Each domain has its own reset:
+
+* ``core_rst_n`` is asserted asynchronously and released through
+  ``xpic_reset_sync``. After release the block writes zeros to the overlap and
+  weight macros (256 cycles, all in parallel), and only then raises
+  ``in_ready`` and serves weight accesses. No old sample or weight survives a
+  core reset. Frames in flight are lost, and the output stage stops at once
+  (``out_valid`` falls).
+* ``fabric_rst_n`` is the bus's HRESETn. The fabric releases it synchronously
+  to ``fabric_clk``, so the bus slave uses it without a synchronizer and takes
+  a transfer in the first cycle after release.
+* ``tap_trst_n`` resets the TAP asynchronously. It returns ``test_mode`` to 0
+  and the instruction to ``IDCODE``, and does not stop an MBIST run.
+
+A reset of one domain alone has these effects on the others:
+
+* An AHB access made while the core domain is in reset, or still pending when
+  it enters reset, completes with a two-cycle ERROR response.
+* Each side of the AHB crossing receives the other side's reset through a
+  reset synchronizer of its own clock, and clears its half of the handshake
+  only from that synchronized reset. An access either completes intact or is
+  not performed, and is never performed twice.
+* A fabric reset does not disturb the core's traffic or a weight pass.
+* A TAP or fabric reset does not stop an MBIST run. A core reset does.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - 7.353, 20 and 50 ns
+     - ``test_mode`` 0, BIST enables 0
+   * - ``shift``
+     - all three at 40 ns (25 MHz)
+     - ``test_mode`` 1, ``scan_enable`` 1
+   * - ``capture``
+     - 7.353, 20 and 50 ns
+     - ``test_mode`` 1, ``scan_enable`` 0
+   * - ``mbist``
+     - 7.353, 20 and 50 ns
+     - ``test_mode`` 0, BIST enables 1
+
+Every mode closes at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+closes at the fast corner too.
+
+Test
+----
+
+Scan
+  Scan is entered through the TAP. The private instruction ``SCAN_MODE``
+  asserts ``test_mode``, which forces clock gates open with ``scan_enable``
+  and hands the flops' asynchronous resets to the domain's reset port. The
+  TAP's own state register, instruction register and ``test_mode`` register
+  are not scanned, because they hold the test set-up during shift and capture.
+  Every other flop is scanned. There are 16 chains (``scan_in[15:0]``,
+  ``scan_out[15:0]``), within 2% of each other's length, ordered by placement
+  after the first global placement. In every chain the falling-edge flops
+  come ahead of the rising-edge flops, so no rising-edge flop feeds a
+  falling-edge one, and a lockup latch stands wherever a chain changes clock
+  domain. In shift the tester drives all three clock ports at 25 MHz.
+  At-speed capture pulses ``core_clk`` at 136 MHz.
+
+MBIST
+  The controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
+  r1 w0; up r0) on all 14 macros in parallel through their BIST ports at 136
+  MHz, on port A and then port B of each two-port macro. It records for each
+  macro a fail flag and the first failing address. A run takes about 5,200
+  cycles from the rise of the BIST enables, against a limit of 40,000.
+
+  A run starts from the TAP (``MBIST_CTRL``) or from AHB (``MBIST_CTRL``
+  register). Starts from both sources merge into one request in the core
+  domain, and a start during a run or while one is waiting is ignored and
+  flagged. A start is taken at a burst boundary: ``in_ready`` drops, the
+  output stage finishes the burst it has begun, and every other frame in
+  flight is discarded. ``MBIST_STATUS.waiting`` shows a start that waits for
+  ``out_ready``. The controller then holds every ``MEN`` low for one cycle,
+  raises the BIST enables, runs, holds every ``BIST_MEN`` low for one cycle,
+  lowers the enables, waits one idle cycle, clears the scheduler and raises
+  ``in_ready``. A run leaves every macro at zero, so the weights restart at
+  pass-through and the overlap buffer is empty.
+
+Reference model
+---------------
+
+``model/xpic_model.py`` is the bit-exact reference of the datapath. Its
+figures are given in the model's own section below once it has been run.
+
+Floorplan
+---------
+
+The floorplan is derived in the floorplan script and summarized here once the
+first placement has run.
