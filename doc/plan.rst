@@ -179,15 +179,16 @@ Weight update
   The update uses the X and Y of the same bin and block, and the result serves
   the channel's next block. For w_HV:
 
-  * P_V = X_V,I^2 + X_V,Q^2 (31 bits, unsigned)
+  * P_V = X_V,I^2 + X_V,Q^2 (unsigned, below 2^30 by the bounds below)
   * if P_V = 0 the weight keeps its value
-  * e_V = floor(log2(P_V)), from 0 to 30
+  * e_V = floor(log2(P_V)), from 0 to 29
   * G = Y_H x conj(X_V) = (Y_H,I X_V,I + Y_H,Q X_V,Q, Y_H,Q X_V,I - Y_H,I
     X_V,Q), exact
   * shift = max(e_V + step_c - 15, 0)
   * delta = (G + 2^(shift-1)) >> shift for shift > 0, and G for shift = 0
     (each component, arithmetic shift)
-  * candidate = w_HV - delta (each component, exact)
+  * candidate = w_HV - delta (each component, exact, with no truncation
+    before the test below)
   * if candidate,I^2 + candidate,Q^2 <= 12288^2 (the disc of radius 0.375),
     w_HV becomes candidate, else w_HV keeps its value
 
@@ -197,6 +198,20 @@ Weight update
   not allowed below 0, which slows adaptation on bins whose power is below
   2^(15 - step_c). A frozen channel keeps both weights for every bin. Step and
   freeze are sampled once per block, when the weight unit starts the channel.
+
+Limits of the update
+  Each bin sees one sample of X and Y per block, and the update is normalized
+  by that block's own power, so the gradient is noisy. When H carries only
+  the leak from V, a step of 4 suppresses the leak by more than 20 dB in 32
+  blocks. When H also carries a signal of its own, the weight scatters by
+  about the square root of 2^-(step+1) of the power ratio. A step of 4 then
+  leaves the weight scattered by about 0.25, and you need a step of 10 or
+  more and several hundred blocks. The update also decorrelates the two
+  outputs rather than separating the sources. With a leak in one direction
+  only, the other weight settles at about -conj(a) P_V / (P_H + |a|^2 P_V),
+  and with leaks in both directions of equal power w_HV tends to
+  -(a + conj(b)). These are properties of the update that the requirements
+  fix, and the reference model shows them.
 
 Output
   Time sample n of the frame lies at point bitrev7(n) of the inverse pair
@@ -216,24 +231,25 @@ Weight range and scaling
        - Bound on magnitude
        - Reason
      * - loaded sample
-       - 23,170
-       - 2,896 (a full-scale complex sample) x 8
+       - 23,171
+       - 16,384 x sqrt(2), a full-scale complex sample (-2,048 in both
+         parts) times 8
      * - forward stage outputs
-       - 23,170
+       - 23,171
        - every forward stage halves, and a butterfly at most doubles
      * - Y_H, Y_V
-       - 31,859
-       - 23,170 x (1 + 0.375)
+       - 31,860
+       - 23,171 x (1 + 0.375)
      * - inverse stages 0 and 1
-       - 31,859
+       - 31,860
        - halved, so at most the largest input
      * - inverse stages 2 to 6
-       - 30,367
+       - 30,369
        - the intermediate values of a decimation-in-frequency inverse are
          normalized partial spectra of the final output, which is at most
-         8 x 2,896 x (1 + sqrt(128) x 0.375) before the two halvings
+         8 x 2,896.3 x (1 + sqrt(128) x 0.375) before the two halvings
      * - y before output rounding
-       - 30,367
+       - 30,369
        - as above, so one fraction bit remains
 
   Every bound is below 32,767 with margin for rounding, so no stage can
@@ -445,8 +461,271 @@ MBIST
 Reference model
 ---------------
 
-``model/xpic_model.py`` is the bit-exact reference of the datapath. Its
-figures are given in the model's own section below once it has been run.
+``model/xpic_model.py`` is the bit-exact reference of the datapath. Every
+value that the hardware holds is a Python integer, and numpy serves only the
+float reference and the statistics of the checks. An ``XpicModel`` object
+holds the state of the eight channels: the overlap buffer, both cross weights
+of every bin, the step and the freeze bit, all at their reset values (zero,
+step 4, not frozen) when it is created. ``process_burst(channel, samples)``
+takes the 64 samples of a burst as (H I, H Q, V I, V Q), returns the 64
+output samples in the same form, and updates the overlap buffer and weights
+of the channel. ``discard_burst`` applies a short burst to the overlap buffer.
+
+Every frame is kept in place as in a bank pair, so the value at index p is
+point p. A function set as ``probe`` on the object receives both
+polarizations after the load, after each stage and after the canceller, and
+you can compare these with a dump of the banks in the RTL. The model raises
+an error when a bank value leaves 16 bits.
+
+You run the checks and regenerate the testbench vectors from the top of the
+repository:
+
+.. code-block:: sh
+
+   python3 model/check_model.py
+   python3 model/gen_cases.py
+
+The checks take about 10 s and exit with a non-zero status when one fails.
+Every figure below is printed by ``python3 model/check_model.py``.
+
+Stage bounds
+  Check 1 runs 152 frames at the range limits with every weight on the edge
+  of the disc: constant corner samples in both polarizations with weights
+  that turn V onto H, full-scale tones at one bin, a corner sequence with a
+  nearly flat spectrum (98.2% of the limit) under Zadoff-Chu-like weights
+  that add all bins in phase at one output sample, and random full-scale and
+  corner samples. It then adapts at step 0 for 40 blocks of random corners,
+  and no weight leaves the disc. The bound column evaluates the reasons
+  given under Weight range and scaling exactly, before rounding to whole
+  LSBs.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Point in the chain
+       - Largest magnitude
+       - Largest part
+       - Bound
+     * - loaded sample
+       - 23,170.5
+       - 16,384
+       - 23,170.5
+     * - forward stages 0 to 3
+       - 23,170.5
+       - 23,164
+       - 23,170.5
+     * - forward stage 4
+       - 23,170.5
+       - 21,401
+       - 23,170.5
+     * - forward stage 5
+       - 23,170.5
+       - 20,989
+       - 23,170.5
+     * - forward stage 6
+       - 23,170.5
+       - 20,850
+       - 23,170.5
+     * - Y_H, Y_V
+       - 31,859.4
+       - 28,670
+       - 31,859.4
+     * - inverse stage 0
+       - 15,929.7
+       - 14,329
+       - 31,859.4
+     * - inverse stage 1
+       - 7,964.9
+       - 7,154
+       - 31,859.4
+     * - inverse stage 2
+       - 8,362.7
+       - 7,113
+       - 30,368.6
+     * - inverse stage 3
+       - 8,860.0
+       - 7,869
+       - 30,368.6
+     * - inverse stage 4
+       - 11,939.5
+       - 8,746
+       - 30,368.6
+     * - inverse stage 5
+       - 17,967.6
+       - 12,705
+       - 30,368.6
+     * - inverse stage 6 (y)
+       - 29,909.2
+       - 21,156
+       - 30,368.6
+
+  The constant corner frames reach the load, forward and canceller bounds
+  exactly, because a corner sample passes the sum path of every butterfly
+  without rounding. No part comes closer to 16 bits than 28,670.
+
+Round trip
+  Check 2 passes 200 bursts of random samples at each of four levels through
+  one frozen channel with zero weights, and compares every output part with
+  the same part of the input sample. A level in dBFS is the rms of each part
+  relative to 2,048.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Input
+       - Error rms (LSB)
+       - Peak (LSB)
+       - Mean (LSB)
+     * - uniform, full scale
+       - 1.46
+       - 6
+       - 0.002
+     * - Gaussian, -12 dBFS
+       - 1.43
+       - 6
+       - 0.003
+     * - Gaussian, -24 dBFS
+       - 1.42
+       - 6
+       - 0.004
+     * - Gaussian, -48 dBFS
+       - 1.41
+       - 6
+       - -0.009
+     * - all four
+       - 1.43
+       - 6
+       - 0.000
+
+  The error hardly depends on the level, because it is the rounding noise
+  of the stages. Most of it comes from the first inverse stages, whose noise
+  the unscaled stages after them amplify. Against the float
+  reference (numpy transforms without rounding) with random disc-edge
+  weights at -18 dBFS, the model differs by 1.53 LSB rms and 5.5 LSB at
+  most. The check fails above 1.5 LSB rms or a peak above 7 LSB.
+
+Convergence
+  Check 3 runs one channel at step 4 for 64 blocks. V is complex Gaussian at
+  500 LSB rms per part and H = a V, so H carries only the leak. The
+  suppression is the leak power divided by the error power of the H output
+  (the output less the H signal without leak), summed over the four blocks
+  from block N.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Coupling a
+       - N = 8 (dB)
+       - N = 16 (dB)
+       - N = 32 (dB)
+       - N = 60 (dB)
+       - Mean w_HV at the end
+       - Rms of w_HV + a
+     * - 0.08 - 0.06j
+       - 7.6
+       - 14.0
+       - 25.3
+       - 37.6
+       - -0.0792 + 0.0595j
+       - 0.0013
+     * - 0.35
+       - 7.6
+       - 14.0
+       - 26.9
+       - 44.7
+       - -0.3486
+       - 0.0017
+     * - 0.35j
+       - 7.6
+       - 14.0
+       - 26.9
+       - 44.8
+       - -0.3485j
+       - 0.0017
+
+  After N = 32 blocks at step 4 the leak is suppressed by at least 25 dB
+  (the check requires 20 dB), and w_HV ends within 0.002 rms of -a. The V
+  output changes too. Because H is a copy of V, w_VH runs to the edge of the
+  disc along -conj(a), and V is scaled by about 1 - 0.375 \|a\| (an error
+  18.3 dB below V at \|a\| = 0.35 and 28.7 dB below it at 0.1).
+
+  These figures hold for a leak alone. With an independent H signal at the
+  power of V and \|a\| = 0.1, step 4 does not converge. Each bin sees one
+  sample per block, so the update follows the H signal more than the leak.
+  w_HV scatters by 0.25 rms around -a, and the error in the H output stays
+  7.7 dB above the leak. The check prints this case without judging it.
+
+Testbench vectors
+  ``python3 model/gen_cases.py`` writes the files below into
+  ``tests/cases``. Each starts with two comment lines and is read with
+  ``$readmemh``. A sample word holds {h_i, h_q, v_i, v_q}, 12 bits each,
+  as an overlap word does. The sequence starts from a core reset.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - File
+       - Contents
+     * - ``bursts_in.hex``
+       - 128 input bursts, channels 0 to 7 in turn, 16 per channel, each a
+         channel word and 64 sample words
+     * - ``bursts_out.hex``
+       - the expected output bursts in the same layout and order
+     * - ``channel_config.hex``
+       - the ``CHAN_CFG`` value of each channel, written before the first
+         burst
+     * - ``weights_channel1.hex``
+       - the weight window of channel 1 after the last burst, 256 words in
+         address order
+     * - ``stage_dump.hex``
+       - input burst 123 (channel 3) after the load, every stage and the
+         canceller, each as H points 0 to 127 then V points 0 to 127
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Channel
+       - Step
+       - Freeze
+       - Input
+     * - 0
+       - 4
+       - 0
+       - Gaussian V at 500 LSB rms, H only the leak (0.08 - 0.06j) V
+     * - 1
+       - 4
+       - 0
+       - Gaussian V at 500 LSB rms, H only the leak 0.35 V
+     * - 2
+       - 0
+       - 0
+       - independent Gaussian H and V at 500 LSB rms, leak 0.35j into H
+         and 0.1 into V
+     * - 3
+       - 2
+       - 0
+       - random corner samples in both polarizations
+     * - 4
+       - 6
+       - 0
+       - constant V (127 bins at zero from the second burst on), Gaussian
+         H at 400 LSB rms plus the leak 0.2 V
+     * - 5
+       - 4
+       - 0
+       - tones at bin 10 in H and bin 40 in V, leak (-0.1 + 0.05j) into H
+         and 0.05 into V
+     * - 6
+       - 8
+       - 0
+       - Gaussian H and V at 8 LSB rms (shift held at 0), leak 0.3 into H
+     * - 7
+       - 4
+       - 1
+       - uniform full-scale samples, zero weights
+
+  Channel 3 saturates 2,029 of its 4,096 output parts, and channel 7
+  saturates 2.
 
 Floorplan
 ---------
