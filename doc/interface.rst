@@ -319,7 +319,8 @@ driven in Shift-IR and Shift-DR only (otherwise 0).
      - bypass (1 bit); ``test_mode`` is 1 while this instruction is current
    * - 1001
      - ``MBIST_CTRL``
-     - 1 bit; Update-DR with 1 requests an MBIST run
+     - 1 bit; Update-DR with 1 requests an MBIST run (a pulse of one
+       ``tap_tck`` period to the core domain)
    * - 1010
      - ``MBIST_STATUS``
      - 144 bits, captured in Capture-DR
@@ -346,6 +347,10 @@ driven in Shift-IR and Shift-DR only (otherwise 0).
      - ``fail[13:0]``
    * - 18 + 9 m to 26 + 9 m
      - macro m: first failing address [7:0], then port
+
+The instruction register and the data registers are updated on the rising
+edge of ``tap_tck`` that leaves Update-IR or Update-DR, half a period later
+than IEEE 1149.1 describes. ``test_mode`` changes at that edge.
 
 A TAP reset (``tap_trst_n`` or the Test-Logic-Reset state) sets the
 instruction to ``IDCODE`` and ``test_mode`` to 0. It does not stop an MBIST

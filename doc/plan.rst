@@ -397,6 +397,47 @@ A reset of one domain alone has these effects on the others:
 * A fabric reset does not disturb the core's traffic or a weight pass.
 * A TAP or fabric reset does not stop an MBIST run. A core reset does.
 
+Bus crossing
+  The bus slave passes each access to the register file by a four-phase
+  handshake. When the address phase is taken, the address and write flag are
+  loaded into holding registers, and the write data is loaded when the request
+  is raised. None of these registers has a reset. The register file copies
+  them when it takes the request, serves the access, and raises the
+  acknowledge with the read data and error flag held stable. The bus slave
+  then responds and drops the request, and the register file drops the
+  acknowledge when it sees the request low. A new request is raised only after
+  the acknowledge has been seen low. Each side learns of the other side's
+  reset through a reset synchronizer followed by a two-flop synchronizer in
+  its own clock, so a reset pulse of any length is seen, and clears its half
+  of the handshake synchronously from that signal.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Reset
+       - Outcome
+     * - core alone
+       - The bus slave drops the request and ends a pending transfer with a
+         two-cycle ERROR, and every transfer while it sees the core in reset
+         ends with ERROR. After its reset the register file takes no request
+         until it has seen the request line low, so a request raised before or
+         during the core reset is never performed. A transfer whose address
+         phase ends within the first four rising edges of ``fabric_clk`` after
+         ``core_rst_n`` rises still ends with ERROR. From the fifth edge it is
+         served.
+     * - fabric alone
+       - The request falls with the fabric reset. The register file abandons
+         an access that it has not yet performed. A weight access already
+         handed to the weight unit is completed and its result dropped. No
+         request is raised until the core has dropped the acknowledge of
+         anything it was still serving. A transfer in the first cycle after
+         ``fabric_rst_n`` rises is taken and waits with ``ahb_hreadyout`` low.
+     * - both
+       - Both halves are cleared, and a transfer made while the core is still
+         in reset ends with ERROR.
+
+  An access is therefore performed intact or not at all, and never twice.
+
 Modes
 -----
 
@@ -443,8 +484,8 @@ MBIST
   The controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
   r1 w0; up r0) on all 14 macros in parallel through their BIST ports at 136
   MHz, on port A and then port B of each two-port macro. It records for each
-  macro a fail flag and the first failing address. A run takes about 5,200
-  cycles from the rise of the BIST enables, against a limit of 40,000.
+  macro a fail flag and the first failing address and port. A run takes
+  5,126 cycles from the rise of the BIST enables, against a limit of 40,000.
 
   A run starts from the TAP (``MBIST_CTRL``) or from AHB (``MBIST_CTRL``
   register). Starts from both sources merge into one request in the core
@@ -453,9 +494,11 @@ MBIST
   output stage finishes the burst it has begun, and every other frame in
   flight is discarded. ``MBIST_STATUS.waiting`` shows a start that waits for
   ``out_ready``. The controller then holds every ``MEN`` low for one cycle,
-  raises the BIST enables, runs, holds every ``BIST_MEN`` low for one cycle,
-  lowers the enables, waits one idle cycle, clears the scheduler and raises
-  ``in_ready``. A run leaves every macro at zero, so the weights restart at
+  raises the BIST enables, waits one quiet cycle (the macros allow no access in
+  the cycle after a ``BIST_EN`` change), runs, holds every ``BIST_MEN`` low for
+  one cycle, lowers the enables, waits one idle cycle, clears the scheduler
+  and raises ``in_ready``. The enables are high for 5,123 cycles, and a run
+  takes 5,126 cycles from their rise to its end. A run leaves every macro at zero, so the weights restart at
   pass-through and the overlap buffer is empty.
 
 Reference model
