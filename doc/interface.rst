@@ -169,7 +169,11 @@ specification gives the outcome of short, long and interrupted bursts.
 
 ``in_ready`` is low while the core domain is in reset, while the macros are
 being cleared after reset (256 cycles), while no forward bank pair is free,
-and from the acceptance of an MBIST start until the run has ended.
+and from the end of the burst in progress at the acceptance of an MBIST start
+until the run has ended. When no forward pair is free for the next burst,
+``in_ready`` also drops for one cycle after the 63rd sample of a burst, and
+rises again if no sample was taken. Right after a short burst, ``in_ready``
+can drop for a cycle while the input's queue waits for an overlap macro.
 
 Bus
 ---
@@ -278,11 +282,19 @@ Where requests meet:
    * - Case
      - Outcome
    * - write of a value with I^2 + Q^2 > 12288^2
-     - ERROR response, the weight is unchanged
+     - ERROR response, the weight is unchanged (the test takes about 16 core
+       cycles)
    * - access to channel c while the weight unit's pass uses the macro that
-       holds c (channels c and c xor 1)
+       holds c (channels c and c xor 1), from the start of that pass until
+       its last weight write
      - held (``ahb_hreadyout`` low) until the pass has written its last bin,
        at most 300 core cycles, then served
+   * - pass of channel c about to start while an access to the same macro is
+       in flight
+     - the pass waits for the access to complete, so the access is served
+       first and its value is used in this pass
+   * - access to a channel in another weight macro than the running pass
+     - served at once
    * - access while the macros are being cleared after a core reset
      - held until the clear has ended, then served
    * - access from the acceptance of an MBIST start until the run has ended

@@ -253,7 +253,8 @@ Weight range and scaling
        - as above, so one fraction bit remains
 
   Every bound is below 32,767 with margin for rounding, so no stage can
-  overflow. The reference model checks the bounds at the range limits. With
+  overflow. The hardware therefore keeps Y and the stage results modulo 2^16,
+  with no saturation logic. The reference model checks the bounds at the range limits. With
   zero weights the round trip is not exact, because each stage rounds. The
   model measures the error (see Reference model).
 
@@ -273,7 +274,14 @@ Input stage
   n + 64 (new), which lie in different banks, so it uses all four ports of the
   pair. Each overlap macro alternates a read of the old sample and a write of
   the new one, and the even and odd macros are offset by one cycle, so the
-  input accepts one sample per cycle.
+  input accepts one sample per cycle. The one exception is a new burst right
+  after a short burst that ended on an even index: both samples then need
+  ``u_ovl_0`` in consecutive cycles, so the input holds a 4-entry queue and
+  the head sample waits one cycle. ``in_ready`` comes from a flop, so it
+  cannot see whether the sample now on the port ends a burst. When the next
+  forward pair is not free, it drops for one cycle after the 63rd sample and
+  rises again if no sample was taken. The forward pair returns to the loader
+  after the weight unit's last read of X.
 
 Transform engines
   Each stage issues the 64 butterflies of H, then the 64 of V. A stage of one
@@ -289,12 +297,24 @@ Weight unit
   an earlier bin's update. It reads X_H[k] and X_V[k] in one cycle from the
   two ports of bank parity(k) of the forward pair, and writes Y_H[k] and Y_V[k]
   to the two ports of bank parity(k) of the inverse pair. Bins go in order 0
-  to 127.
+  to 127. X and the weights of a bin are read in cycle r, Y is written in
+  cycle r + 9 and the updated weights in cycle r + 15, always on the cycle in
+  which the weight macro is not read. A frozen channel, or a bin with zero
+  power, writes its unchanged weights back. Twelve multipliers serve both
+  polarizations on alternate cycles. A pass takes 272 cycles from start to
+  done.
 
 Output stage
   The output stage reads H and V of one sample per cycle from the two ports of
-  one inverse bank and holds enough read data to stop and restart with
-  ``out_ready`` without a gap.
+  one inverse bank and holds a 4-entry prefetch queue, so it stops and
+  restarts with ``out_ready`` without a gap. A read reaches ``out_valid`` 4
+  cycles after it is issued. The inverse pair is freed after the last read.
+
+Transform timing
+  The engine's read-to-write latency is 7 cycles (address register, macro,
+  read register, operands, sum, difference and twiddle, products, complex sum,
+  write register). A frame takes 904 cycles from start to done, and 906 per
+  frame when frames follow back to back.
 
 Budget
   .. list-table::
@@ -375,7 +395,8 @@ acknowledge returns. The holding registers of a crossing have no reset.
 Each domain has its own reset:
 
 * ``core_rst_n`` is asserted asynchronously and released through
-  ``xpic_reset_sync``. After release the block writes zeros to the overlap and
+  ``xpic_reset_sync``. The weight unit's clock gate is held open during core
+  reset, so its registers take their reset values from the first edge. After release the block writes zeros to the overlap and
   weight macros (256 cycles, all in parallel), and only then raises
   ``in_ready`` and serves weight accesses. No old sample or weight survives a
   core reset. Frames in flight are lost, and the output stage stops at once
@@ -491,8 +512,10 @@ MBIST
   register). Starts from both sources merge into one request in the core
   domain, and a start during a run or while one is waiting is ignored and
   flagged. A start is taken at a burst boundary: ``in_ready`` drops, the
-  output stage finishes the burst it has begun, and every other frame in
-  flight is discarded. ``MBIST_STATUS.waiting`` shows a start that waits for
+  output stage finishes the burst it has begun (it has begun once it has
+  issued the first read of the frame), and every other frame in flight is
+  discarded. A burst in progress at the input is completed first and then
+  discarded, so the start waits while the source stalls within a burst. ``MBIST_STATUS.waiting`` shows a start that waits for
   ``out_ready``. The controller then holds every ``MEN`` low for one cycle,
   raises the BIST enables, waits one quiet cycle (the macros allow no access in
   the cycle after a ``BIST_EN`` change), runs, holds every ``BIST_MEN`` low for
