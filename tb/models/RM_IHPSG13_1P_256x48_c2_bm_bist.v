@@ -1,0 +1,100 @@
+// Single-port 256x48 SRAM model
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [7:0]  A_ADDR,
+  input  wire [47:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [47:0] A_DOUT,
+  input  wire [47:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [7:0]  A_BIST_ADDR,
+  input  wire [47:0] A_BIST_DIN,
+  input  wire [47:0] A_BIST_BM
+);
+  localparam WIDTH = 48;
+
+  reg [WIDTH-1:0] memory [0:255];
+  reg [WIDTH-1:0] read_data;
+  reg             fault_on;
+  reg             fault_level;
+  integer         fault_address;
+  integer         fault_bit;
+  realtime        period;
+  realtime        last_edge;
+  realtime        last_access;
+  realtime        last_enable_change;
+
+  assign A_DOUT = read_data;
+
+  // Fill with random contents and find the fault
+  initial begin : fill
+    integer a;
+    period = 0.0;
+    last_edge = -1.0;
+    last_access = -1.0e9;
+    last_enable_change = -1.0e9;
+    fault_on = xpic_macro_pkg::find_fault($sformatf("%m"), fault_address, fault_bit, fault_level);
+    if (fault_on) $display("%m: bit %0d of address %0d stuck at %0d", fault_bit, fault_address, fault_level);
+    for (a = 0; a < 256; a = a + 1) memory[a] = WIDTH'({$urandom, $urandom});
+    read_data = WIDTH'({$urandom, $urandom});
+  end
+
+  // Apply the stuck bit
+  function [WIDTH-1:0] faulty(input [7:0] address, input [WIDTH-1:0] value);
+    faulty = value;
+    if (fault_on && address == fault_address[7:0]) faulty[fault_bit] = fault_level;
+  endfunction
+
+  // Perform one access
+  task access(input men, input wen, input ren, input [7:0] address, input [WIDTH-1:0] data, input [WIDTH-1:0] mask);
+    reg [WIDTH-1:0] written;
+    begin
+      if (men && (wen || ren)) begin
+        if (A_DLY !== 1'b1)
+          xpic_macro_pkg::report($sformatf("%m"), "access with A_DLY not tied to 1");
+        if ($realtime - last_enable_change < period)
+          xpic_macro_pkg::report($sformatf("%m"), "access in the cycle after a BIST enable change");
+        last_access = $realtime;
+      end
+      if (men && wen) begin
+        written = faulty(address, (memory[address] & ~mask) | (data & mask));
+        memory[address] <= written;
+        if (ren) read_data <= written;
+      end else if (men && ren) begin
+        read_data <= faulty(address, memory[address]);
+      end
+    end
+  endtask
+
+  // Measure the clock period
+  always @(posedge A_CLK or posedge A_BIST_CLK) begin
+    if (last_edge >= 0.0 && $realtime > last_edge && (period == 0.0 || $realtime - last_edge < period))
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+  end
+
+  // Functional port
+  always @(posedge A_CLK) begin
+    if (!A_BIST_EN) access(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+  end
+
+  // BIST port
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN) access(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
+  end
+
+  // Check the quiet cycles around a BIST enable change
+  always @(A_BIST_EN) begin
+    if ($realtime - last_access < period)
+      xpic_macro_pkg::report($sformatf("%m"), "access in the cycle before a BIST enable change");
+    last_enable_change = $realtime;
+  end
+
+endmodule

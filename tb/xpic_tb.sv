@@ -1,0 +1,179 @@
+// Top-level testbench
+module xpic_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import xpic_bench_pkg::*;
+  import xpic_test_pkg::*;
+
+  // Clocks with odd offsets
+  real core_period = 7.353;
+  real core_high = 3.676;
+  real core_low = 3.677;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic tap_tck = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    #2.917;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_low);
+    end
+  end
+
+  initial begin
+    #5.3;
+    forever #10 fabric_clk = ~fabric_clk;
+  end
+
+  initial begin
+    #13.1;
+    forever #25 tap_tck = ~tap_tck;
+  end
+
+  // Ports
+  xpic_stream_if stream_port_if (core_clk, fabric_clk, tap_tck);
+  xpic_ahb_if ahb_port (fabric_clk);
+  xpic_tap_if tap_port (tap_tck);
+  wire ahb_hready = ahb_port.hreadyout;
+  wire [15:0] scan_out;
+
+  // Retime the bus master's outputs at the falling edge in module code. The
+  // sign-off simulator does not re-evaluate design logic that reads an
+  // interface written only from class code (seen on the bus slave's size
+  // check), and the half-cycle copy keeps every transfer in its clock cycle.
+  logic        ahb_hsel_drive = 1'b0;
+  logic [15:0] ahb_haddr_drive = 16'h0;
+  logic [1:0]  ahb_htrans_drive = 2'b00;
+  logic        ahb_hwrite_drive = 1'b0;
+  logic [2:0]  ahb_hsize_drive = 3'd2;
+  logic [2:0]  ahb_hburst_drive = 3'd0;
+  logic [3:0]  ahb_hprot_drive = 4'b0011;
+  logic [31:0] ahb_hwdata_drive = 32'h0;
+
+  always @(negedge fabric_clk) begin
+    ahb_hsel_drive <= ahb_port.hsel;
+    ahb_haddr_drive <= ahb_port.haddr;
+    ahb_htrans_drive <= ahb_port.htrans;
+    ahb_hwrite_drive <= ahb_port.hwrite;
+    ahb_hsize_drive <= ahb_port.hsize;
+    ahb_hburst_drive <= ahb_port.hburst;
+    ahb_hprot_drive <= ahb_port.hprot;
+    ahb_hwdata_drive <= ahb_port.hwdata;
+  end
+
+  xpic dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (stream_port_if.core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (ahb_port.reset_n),
+    .in_valid      (stream_port_if.in_valid),
+    .in_ready      (stream_port_if.in_ready),
+    .in_first      (stream_port_if.in_first),
+    .in_chan       (stream_port_if.in_chan),
+    .in_h_i        (stream_port_if.in_h_i),
+    .in_h_q        (stream_port_if.in_h_q),
+    .in_v_i        (stream_port_if.in_v_i),
+    .in_v_q        (stream_port_if.in_v_q),
+    .out_valid     (stream_port_if.out_valid),
+    .out_ready     (stream_port_if.out_ready),
+    .out_first     (stream_port_if.out_first),
+    .out_chan      (stream_port_if.out_chan),
+    .out_h_i       (stream_port_if.out_h_i),
+    .out_h_q       (stream_port_if.out_h_q),
+    .out_v_i       (stream_port_if.out_v_i),
+    .out_v_q       (stream_port_if.out_v_q),
+    .ahb_hsel      (ahb_hsel_drive),
+    .ahb_haddr     (ahb_haddr_drive),
+    .ahb_htrans    (ahb_htrans_drive),
+    .ahb_hwrite    (ahb_hwrite_drive),
+    .ahb_hsize     (ahb_hsize_drive),
+    .ahb_hburst    (ahb_hburst_drive),
+    .ahb_hprot     (ahb_hprot_drive),
+    .ahb_hwdata    (ahb_hwdata_drive),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_port.hreadyout),
+    .ahb_hresp     (ahb_port.hresp),
+    .ahb_hrdata    (ahb_port.hrdata),
+    .ahb_irq       (ahb_port.irq),
+    .tap_tck       (tap_tck),
+    .tap_trst_n    (tap_port.trst_n),
+    .tap_tms       (tap_port.tms),
+    .tap_tdi       (tap_port.tdi),
+    .tap_tdo       (tap_port.tdo),
+    .scan_enable   (stream_port_if.scan_enable),
+    .scan_in       (16'h0),
+    .scan_out      (scan_out)
+  );
+
+  test_runs runs;
+
+  initial begin
+    runs = new(stream_port_if, ahb_port, tap_port);
+    #1;
+    note($sformatf("run: core period %.3f ns", core_period));
+    runs.start();
+  end
+
+  // Lose the frames in flight as a core reset starts
+  always @(negedge stream_port_if.core_rst_n) begin
+    xpic_macro_pkg::checks = 0;
+    if (runs != null) begin
+      runs.score.reset_core();
+      runs.stream.mbist_clear_armed = 0;
+    end
+  end
+
+  // TAP state as the port sees it
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPDATE_IR : SHIFT_IR;
+      default: return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // Check that TDO is 0 outside the shift states
+  always @(posedge tap_tck or negedge tap_port.trst_n) begin
+    if (!tap_port.trst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+    end else begin
+      if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_port.tdo !== 1'b0)
+        fail($sformatf("tap: TDO is %b in state %s", tap_port.tdo, tap_state.name()));
+      tap_state <= tap_next(tap_state, tap_port.tms);
+    end
+  end
+
+  // Check that TDO changes only on the falling edge
+  always @(tap_port.tdo) begin
+    if (tap_port.trst_n === 1'b1 && tap_tck === 1'b1 && $realtime > 100.0)
+      fail("tap: TDO changed while TCK was high");
+  end
+
+endmodule
