@@ -44,10 +44,11 @@ module xpic_tb;
   wire ahb_hready = ahb_port.hreadyout;
   wire [15:0] scan_out;
 
-  // Retime the bus master's outputs at the falling edge in module code. The
-  // sign-off simulator does not re-evaluate design logic that reads an
-  // interface written only from class code (seen on the bus slave's size
-  // check), and the half-cycle copy keeps every transfer in its clock cycle.
+  // Retime the drivers' outputs in module code. The sign-off simulator does
+  // not re-evaluate design logic that reads an interface written only from
+  // class code (seen on the bus slave's size check and the TAP's next state).
+  // Each copy is made half a cycle before the design samples it, so every
+  // transfer stays in its clock cycle.
   logic        ahb_hsel_drive = 1'b0;
   logic [15:0] ahb_haddr_drive = 16'h0;
   logic [1:0]  ahb_htrans_drive = 2'b00;
@@ -68,21 +69,51 @@ module xpic_tb;
     ahb_hwdata_drive <= ahb_port.hwdata;
   end
 
+  logic        in_valid_drive = 1'b0;
+  logic        in_first_drive = 1'b0;
+  logic [2:0]  in_chan_drive = 3'd0;
+  logic [11:0] in_h_i_drive = 12'h0;
+  logic [11:0] in_h_q_drive = 12'h0;
+  logic [11:0] in_v_i_drive = 12'h0;
+  logic [11:0] in_v_q_drive = 12'h0;
+  logic        out_ready_drive = 1'b1;
+
+  always @(negedge core_clk) begin
+    in_valid_drive <= stream_port_if.in_valid;
+    in_first_drive <= stream_port_if.in_first;
+    in_chan_drive <= stream_port_if.in_chan;
+    in_h_i_drive <= stream_port_if.in_h_i;
+    in_h_q_drive <= stream_port_if.in_h_q;
+    in_v_i_drive <= stream_port_if.in_v_i;
+    in_v_q_drive <= stream_port_if.in_v_q;
+    out_ready_drive <= stream_port_if.out_ready;
+  end
+
+  // The TAP driver changes TMS and TDI at the falling edge of TCK
+  logic tap_tms_drive = 1'b1;
+  logic tap_tdi_drive = 1'b0;
+
+  always @(negedge tap_tck) begin
+    #1;
+    tap_tms_drive = tap_port.tms;
+    tap_tdi_drive = tap_port.tdi;
+  end
+
   xpic dut (
     .core_clk      (core_clk),
     .core_rst_n    (stream_port_if.core_rst_n),
     .fabric_clk    (fabric_clk),
     .fabric_rst_n  (ahb_port.reset_n),
-    .in_valid      (stream_port_if.in_valid),
+    .in_valid      (in_valid_drive),
     .in_ready      (stream_port_if.in_ready),
-    .in_first      (stream_port_if.in_first),
-    .in_chan       (stream_port_if.in_chan),
-    .in_h_i        (stream_port_if.in_h_i),
-    .in_h_q        (stream_port_if.in_h_q),
-    .in_v_i        (stream_port_if.in_v_i),
-    .in_v_q        (stream_port_if.in_v_q),
+    .in_first      (in_first_drive),
+    .in_chan       (in_chan_drive),
+    .in_h_i        (in_h_i_drive),
+    .in_h_q        (in_h_q_drive),
+    .in_v_i        (in_v_i_drive),
+    .in_v_q        (in_v_q_drive),
     .out_valid     (stream_port_if.out_valid),
-    .out_ready     (stream_port_if.out_ready),
+    .out_ready     (out_ready_drive),
     .out_first     (stream_port_if.out_first),
     .out_chan      (stream_port_if.out_chan),
     .out_h_i       (stream_port_if.out_h_i),
@@ -104,8 +135,8 @@ module xpic_tb;
     .ahb_irq       (ahb_port.irq),
     .tap_tck       (tap_tck),
     .tap_trst_n    (tap_port.trst_n),
-    .tap_tms       (tap_port.tms),
-    .tap_tdi       (tap_port.tdi),
+    .tap_tms       (tap_tms_drive),
+    .tap_tdi       (tap_tdi_drive),
     .tap_tdo       (tap_port.tdo),
     .scan_enable   (stream_port_if.scan_enable),
     .scan_in       (16'h0),
