@@ -1,0 +1,39 @@
+# Detailed placement
+
+source flow/design.tcl
+read_libraries
+read_db build/stitch/xpic.odb
+source $platform/setRC.tcl
+
+# Time all four modes at the slow corner, one scene each, so that repair serves every mode
+set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro $macro_masters {
+    lappend libraries [kit_view lib ${macro}_slow_1p08V_125C.lib]
+}
+foreach mode {func shift capture mbist} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene $mode -mode $mode -liberty $libraries
+}
+
+# Repair slew, load and fanout: this builds the buffer tree of scan_enable and of the other wide nets
+estimate_parasitics -placement
+repair_design
+
+# Legalize, repair setup with ideal clocks, and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report the placed setup slack of each mode
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+    puts [format "%-8s WNS %8.3f ns  TNS %10.3f ns" [$scene name] \
+        [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+}
+report_design_area
+
+write_db build/dplace/xpic.odb
+write_def build/dplace/xpic.def
