@@ -507,6 +507,7 @@ module xpic #(
   xpic_sram_1p_256x48 u_ovl_0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .enable       (overlap_enable[0]),
     .write        (overlap_write[0]),
@@ -525,6 +526,7 @@ module xpic #(
   xpic_sram_1p_256x48 u_ovl_1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .enable       (overlap_enable[1]),
     .write        (overlap_write[1]),
@@ -575,6 +577,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_fwd_bank_0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (forward_a_enable[0]),
     .a_write      (load_enable[0]),
@@ -600,6 +603,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_fwd_bank_1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (forward_a_enable[1]),
     .a_write      (load_enable[1]),
@@ -625,6 +629,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_fwd_bank_2 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (forward_a_enable[2]),
     .a_write      (load_enable[2]),
@@ -650,6 +655,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_fwd_bank_3 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (forward_a_enable[3]),
     .a_write      (load_enable[3]),
@@ -676,6 +682,7 @@ module xpic #(
   xpic_sram_1p_256x64 u_wgt_bank_0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .enable       (weight_enable[0]),
     .write        (weight_write[0]),
@@ -695,6 +702,7 @@ module xpic #(
   xpic_sram_1p_256x64 u_wgt_bank_1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .enable       (weight_enable[1]),
     .write        (weight_write[1]),
@@ -714,6 +722,7 @@ module xpic #(
   xpic_sram_1p_256x64 u_wgt_bank_2 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .enable       (weight_enable[2]),
     .write        (weight_write[2]),
@@ -733,6 +742,7 @@ module xpic #(
   xpic_sram_1p_256x64 u_wgt_bank_3 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .enable       (weight_enable[3]),
     .write        (weight_write[3]),
@@ -759,6 +769,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_inv_bank_0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (inverse_a_enable[0]),
     .a_write      (weight_inverse_enable[0]),
@@ -784,6 +795,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_inv_bank_1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (inverse_a_enable[1]),
     .a_write      (weight_inverse_enable[1]),
@@ -809,6 +821,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_inv_bank_2 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (inverse_a_enable[2]),
     .a_write      (weight_inverse_enable[2]),
@@ -834,6 +847,7 @@ module xpic #(
   xpic_sram_2p_256x32 u_inv_bank_3 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .scan_hold    (scan_hold),
     .a_enable     (inverse_a_enable[3]),
     .a_write      (weight_inverse_enable[3]),

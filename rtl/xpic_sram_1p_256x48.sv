@@ -3,6 +3,7 @@
 module xpic_sram_1p_256x48 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_hold,
 
   input  logic        enable,
@@ -27,6 +28,7 @@ module xpic_sram_1p_256x48 (
   logic [7:0]  address_launch;
   logic [47:0] data_launch;
   logic        bist_enable_launch;
+  logic        bist_enable_pin;
   logic        bist_men_launch;
   logic        bist_wen_launch;
   logic        bist_ren_launch;
@@ -76,6 +78,10 @@ module xpic_sram_1p_256x48 (
     bist_data_launch <= bist_data;
   end
 
+  // Hold the BIST enable low in test mode, so that no scan load can change it
+  // in the cycle before a capture access
+  assign bist_enable_pin = bist_enable_launch & ~test_mode;
+
   // Hold the macro still during scan shift
   assign men_pin = men_launch & ~scan_hold;
   assign bist_men_pin = bist_men_launch & ~scan_hold;
@@ -91,7 +97,7 @@ module xpic_sram_1p_256x48 (
     .A_DOUT      (dout),
     .A_BM        ({48{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_enable_launch),
+    .A_BIST_EN   (bist_enable_pin),
     .A_BIST_MEN  (bist_men_pin),
     .A_BIST_WEN  (bist_wen_launch),
     .A_BIST_REN  (bist_ren_launch),
@@ -101,8 +107,8 @@ module xpic_sram_1p_256x48 (
   );
 
   // Decode the coming read
-  assign bist_read_now = bist_enable_launch & bist_men_pin & bist_ren_launch & ~bist_wen_launch;
-  assign read_now = bist_enable_launch ? bist_read_now : men_pin & ren_launch & ~wen_launch;
+  assign bist_read_now = bist_enable_pin & bist_men_pin & bist_ren_launch & ~bist_wen_launch;
+  assign read_now = bist_enable_pin ? bist_read_now : men_pin & ren_launch & ~wen_launch;
 
   // Track reads in flight
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,7 @@
 module xpic_sram_1p_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_hold,
 
   input  logic        enable,
@@ -30,6 +31,7 @@ module xpic_sram_1p_256x64 (
   logic [1:0]  half_launch;
   logic [63:0] mask_pin;
   logic        bist_enable_launch;
+  logic        bist_enable_pin;
   logic        bist_men_launch;
   logic        bist_wen_launch;
   logic        bist_ren_launch;
@@ -83,6 +85,10 @@ module xpic_sram_1p_256x64 (
   // Spread the half-word mask
   assign mask_pin = {{32{half_launch[1]}}, {32{half_launch[0]}}};
 
+  // Hold the BIST enable low in test mode, so that no scan load can change it
+  // in the cycle before a capture access
+  assign bist_enable_pin = bist_enable_launch & ~test_mode;
+
   // Hold the macro still during scan shift
   assign men_pin = men_launch & ~scan_hold;
   assign bist_men_pin = bist_men_launch & ~scan_hold;
@@ -98,7 +104,7 @@ module xpic_sram_1p_256x64 (
     .A_DOUT      (dout),
     .A_BM        (mask_pin),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_enable_launch),
+    .A_BIST_EN   (bist_enable_pin),
     .A_BIST_MEN  (bist_men_pin),
     .A_BIST_WEN  (bist_wen_launch),
     .A_BIST_REN  (bist_ren_launch),
@@ -108,8 +114,8 @@ module xpic_sram_1p_256x64 (
   );
 
   // Decode the coming read
-  assign bist_read_now = bist_enable_launch & bist_men_pin & bist_ren_launch & ~bist_wen_launch;
-  assign read_now = bist_enable_launch ? bist_read_now : men_pin & ren_launch & ~wen_launch;
+  assign bist_read_now = bist_enable_pin & bist_men_pin & bist_ren_launch & ~bist_wen_launch;
+  assign read_now = bist_enable_pin ? bist_read_now : men_pin & ren_launch & ~wen_launch;
 
   // Track reads in flight
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,7 @@
 module xpic_sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_hold,
 
   input  logic        a_enable,
@@ -40,6 +41,7 @@ module xpic_sram_2p_256x32 (
   logic [7:0]  b_address_launch;
   logic [31:0] b_data_launch;
   logic        bist_enable_launch;
+  logic        bist_enable_pin;
   logic        bist_men_a_launch;
   logic        bist_men_b_launch;
   logic        bist_wen_launch;
@@ -112,6 +114,10 @@ module xpic_sram_2p_256x32 (
     bist_data_b_launch <= bist_data;
   end
 
+  // Hold the BIST enable low in test mode, so that no scan load can change it
+  // in the cycle before a capture access
+  assign bist_enable_pin = bist_enable_launch & ~test_mode;
+
   // Hold the macro still during scan shift
   assign a_men_pin = a_men_launch & ~scan_hold;
   assign b_men_pin = b_men_launch & ~scan_hold;
@@ -129,7 +135,7 @@ module xpic_sram_2p_256x32 (
     .A_DOUT      (a_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_enable_launch),
+    .A_BIST_EN   (bist_enable_pin),
     .A_BIST_MEN  (a_bist_men_pin),
     .A_BIST_WEN  (bist_wen_launch),
     .A_BIST_REN  (bist_ren_launch),
@@ -146,7 +152,7 @@ module xpic_sram_2p_256x32 (
     .B_DOUT      (b_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_enable_launch),
+    .B_BIST_EN   (bist_enable_pin),
     .B_BIST_MEN  (b_bist_men_pin),
     .B_BIST_WEN  (bist_wen_launch),
     .B_BIST_REN  (bist_ren_launch),
@@ -156,10 +162,10 @@ module xpic_sram_2p_256x32 (
   );
 
   // Decode the coming read
-  assign a_bist_read_now = bist_enable_launch & a_bist_men_pin & bist_ren_launch & ~bist_wen_launch;
-  assign b_bist_read_now = bist_enable_launch & b_bist_men_pin & bist_ren_launch & ~bist_wen_launch;
-  assign a_read_now = bist_enable_launch ? a_bist_read_now : a_men_pin & a_ren_launch & ~a_wen_launch;
-  assign b_read_now = bist_enable_launch ? b_bist_read_now : b_men_pin & b_ren_launch & ~b_wen_launch;
+  assign a_bist_read_now = bist_enable_pin & a_bist_men_pin & bist_ren_launch & ~bist_wen_launch;
+  assign b_bist_read_now = bist_enable_pin & b_bist_men_pin & bist_ren_launch & ~bist_wen_launch;
+  assign a_read_now = bist_enable_pin ? a_bist_read_now : a_men_pin & a_ren_launch & ~a_wen_launch;
+  assign b_read_now = bist_enable_pin ? b_bist_read_now : b_men_pin & b_ren_launch & ~b_wen_launch;
 
   // Track reads in flight
   always_ff @(posedge clk or negedge rst_n) begin
