@@ -15,6 +15,7 @@ MODES := func shift capture mbist
 all: dplace
 
 include tools/tools.mk
+include tools/netsim.mk
 
 synth: build/synth/xpic.v
 floorplan: build/floorplan/xpic.odb

@@ -117,6 +117,12 @@ proc port_net {name} {
     return $net
 }
 
+# Gate every scan output with test_mode, so that the outputs stay low in functional mode as in the RTL
+# and never show the unreset state of a chain's last flop
+set test_mode_net [$block findNet "u_tap.test_mode"]
+require {$test_mode_net ne "NULL"} "no net u_tap.test_mode"
+set gate_master [$db findMaster sg13g2_and2_1]
+
 # Stitch each chain from scan_in to scan_out, with a lockup latch wherever the clock changes.
 # The latch is open while its launching flop's clock pin is low, so it passes the shifted bit half a
 # cycle after that flop's active edge and holds it through the next domain's edge.
@@ -161,7 +167,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         odb::dbNet_destroy $old
     }
-    $port connect $feed
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    $gate setLocation {*}[$previous getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $feed
+    [$gate findITerm B] connect $test_mode_net
+    $port connect [pin_net $gate X]
 }
 close $description
 global_connect
