@@ -110,8 +110,9 @@ from a second reading of the plan, in which nothing was run.
        pair load the same value and loses the rising flop's captured bit on
        unload. A flush pattern still passes.
      - In every chain the falling-edge flops come first (specification, Test).
-     - Scan stitching script, CI's chain check, and the shift simulation,
-       which checks that each chain's latency equals its flop count.
+     - Scan stitching script, CI's chain check, and the netlist simulation
+       ``netsim-scan``, which checks that each chain's latency equals its
+       flop count.
    * - R2-2
      - high
      - A weight range of plus and minus 0.25 per component reaches only 12 dB
@@ -128,8 +129,12 @@ from a second reading of the plan, in which nothing was run.
        could write and read a word.
      - Every wrapper holds ``MEN`` and ``BIST_MEN`` low while ``test_mode``
        and ``scan_enable`` are high, so a pattern can write a word in one
-       capture and read it in a later one.
-     - Not built yet: a netlist simulation of such a pattern on every macro.
+       capture and read it in a later one. The wrappers also hold
+       ``BIST_EN`` low in test mode, because the first patterns showed a
+       last shift changing it in the cycle before the capture access.
+     - Netlist simulation ``netsim-macro``: a word written through the
+       functional pins of each of the 14 macros survives the shift and is
+       read back.
    * - R2-4
      - high
      - A fabric reset alone during a bus write cleared the held address and

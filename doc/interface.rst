@@ -151,7 +151,7 @@ Ports
      - 16
      - 
      - south
-     - scan chain outputs, low while ``test_mode`` is 0 in RTL
+     - scan chain outputs, low while ``test_mode`` is 0
 
 Sample streams
 --------------

@@ -134,7 +134,9 @@ and ``B_DLY`` pins are tied to 1 and their bit masks to all ones.
 While ``test_mode`` and ``scan_enable`` are both high, every wrapper holds its
 macro's ``MEN`` and ``BIST_MEN`` pins low, so the macros keep their contents
 during scan shift and a scan pattern can write a word through the functional
-pins and read it back in a later capture.
+pins and read it back in a later capture. While ``test_mode`` is high the
+wrappers also hold ``BIST_EN`` low, so no scan load can change it in the cycle
+before a capture access, which the macros forbid.
 
 Arithmetic
 ----------
@@ -498,7 +500,9 @@ Scan
   after the first global placement. In every chain the falling-edge flops
   come ahead of the rising-edge flops, so no rising-edge flop feeds a
   falling-edge one, and a lockup latch stands wherever a chain changes clock
-  domain. In shift the tester drives all three clock ports at 25 MHz.
+  domain. Each ``scan_out`` is gated with ``test_mode``, so it is low in
+  functional mode. In shift the tester drives all three clock ports at 25
+  MHz.
   At-speed capture pulses ``core_clk`` at 136 MHz.
 
 MBIST
