@@ -1,0 +1,114 @@
+# Jalandhar-XPIC sign-off
+
+include = "signoff/xpic.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/xpic.v"
+def = "build/final/xpic.def"
+gds = "build/gds/xpic.gds"
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# SRAMs of the kit
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The chip's TopMetal2 feeds each rail at five taps on its TopMetal1 straps, three along the north edge
+# and two along the south edge, as the power grid script reports them
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 420.08, 1661.39], ["TopMetal1", 1170.08, 1661.39], ["TopMetal1", 1920.08, 1640.77], ["TopMetal1", 770.08, 24.49], ["TopMetal1", 1570.08, 24.49]]
+sources.VSS = [["TopMetal1", 395.08, 1657.61], ["TopMetal1", 1195.08, 1657.61], ["TopMetal1", 1945.08, 1655.89], ["TopMetal1", 795.08, 20.71], ["TopMetal1", 1545.08, 20.71]]
+
+# Runs over 10,000 cells leave out the kit's extra rules, as a release does
+[decks]
+extra_rules = false
+
+# Scan flops, chains and lockup latches are added in layout. The RTL already has the scan ports, with the
+# outputs tied low, and the netlist is compared with scan_enable held low.
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are built in layout, after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches carry each scan chain across a change of clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the bus slave serves single transfers and needs no burst or protection attributes, and HTRANS[1] alone tells a transfer from IDLE and BUSY"
+
+# Crossings between the three asynchronous clocks and from the reset ports
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bus_request", "u_regs.bus_acknowledge", "u_regs.irq_level", "u_tap.mbist_request", "u_mbist.busy", "u_mbist.done", "u_mbist.ignored", "u_mbist.waiting"]
+reason = "the bus request and acknowledge, the interrupt, the MBIST start toggle and the run status flags each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bus_address", "u_ahb.bus_write", "u_ahb.bus_write_data"]
+reason = "the bus slave holds the access stable from the request until the synchronized acknowledge returns, and the register file takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_read_data", "u_regs.bus_error"]
+reason = "the register file holds the read data and error stable while the acknowledge is high, and the bus slave takes them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist.fail", "u_mbist.fail_address", "u_mbist.fail_port"]
+to = ["u_tap.data_shift"]
+reason = "the fail flags and first failing addresses change only during an MBIST run, and the TAP reads them through MBIST_STATUS after the synchronized done flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_ahb.u_core_reset_sync.first_stage", "u_ahb.u_core_reset_sync.second_stage"]
+modes = ["func", "mbist"]
+reason = "the core reset is released through a reset synchronizer in the core domain and another in the bus domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_regs.u_fabric_reset_sync.first_stage", "u_regs.u_fabric_reset_sync.second_stage"]
+modes = ["func", "mbist"]
+reason = "the bus reset reaches the core side of the handshake through a reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+modes = ["func", "mbist"]
+reason = "HRESETn is released by the fabric synchronously to fabric_clk, as AHB requires, so the bus slave takes it without a synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+modes = ["func", "mbist"]
+reason = "IEEE 1149.1 releases TRST while TCK is held, so the TAP's flops see no clock edge near the release"
