@@ -74,6 +74,16 @@ eight port operations per cycle, and the PDK has no two-port macro wider than
 32 bits, so the value 2 would need four more banks per engine (22 macros in
 place of 14). The value is fixed at 1.
 
+Size
+  The plan's estimate was 30,500 placed cells. The first synthesis gave
+  43,934 cells (7,157 flops) and 798,198 um2 of cell area with scan flops,
+  which is 44% more cells than the estimate in about the planned area of
+  0.70 mm2. The weight unit takes 16,478 cells, each transform engine about
+  6,700, the input and output stages 2,268 and 1,578, the 14 SRAM wrappers
+  about 6,100 together, and the control units about 3,300. The planned size
+  is therefore 44,000 cells, and the floorplan is sized from the measured
+  area. The run record of the first synthesis lists every unit.
+
 Memories
 --------
 
