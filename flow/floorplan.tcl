@@ -170,6 +170,26 @@ puts [format "Columns: west %.2f x %.2f um, east %.2f x %.2f um" $west_width $we
 puts [format "Core %.2f x %.2f um (%.2f:1), central region %.2f um wide" \
     $core_width $core_height [expr {$core_width / $core_height}] $central_width]
 
+# Give each column's spare height to its channels, keeping a row above, between and below the pairs,
+# and no channel more than half again its sized height. The sizing counts only the pairs' own nets at
+# full track capacity, while the router keeps half of Metal3 in reserve and the logic beside the
+# macros adds nets at the mouths.
+foreach side {west east} {
+    set pairs [set ${side}_pairs]
+    set spare [expr {$core_height - [set ${side}_height] - ([llength $pairs] + 1) * $row_height}]
+    set share [expr {floor($spare / [llength $pairs] / $row_height) * $row_height}]
+    foreach pair $pairs {
+        set name [lindex $pair 0]
+        set height [dict get $channel $name]
+        set grown [expr {min($height + $share, floor(1.5 * $height / $row_height) * $row_height)}]
+        dict set channel $name $grown
+        puts [format "%-11s grown from %.2f to %.2f um, %d tracks" $name $height $grown [expr {int($grown * $tracks_per_um)}]]
+    }
+}
+set west_height [column_height $west_pairs {}]
+set east_height [column_height $east_pairs weight_a]
+puts [format "Columns after growth: west %.2f um, east %.2f um high" $west_height $east_height]
+
 # Make the die with a margin of about 10 um for the pins, on the site and row grid
 set margin_x [expr {ceil(10.0 / $site_width) * $site_width}]
 set margin_y [expr {ceil(10.0 / $row_height) * $row_height}]

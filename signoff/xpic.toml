@@ -40,8 +40,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # and two along the south edge, as the power grid script reports them
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 420.08, 1661.39], ["TopMetal1", 1170.08, 1661.39], ["TopMetal1", 1920.08, 1640.77], ["TopMetal1", 770.08, 24.49], ["TopMetal1", 1570.08, 24.49]]
-sources.VSS = [["TopMetal1", 395.08, 1657.61], ["TopMetal1", 1195.08, 1657.61], ["TopMetal1", 1945.08, 1655.89], ["TopMetal1", 795.08, 20.71], ["TopMetal1", 1545.08, 20.71]]
+sources.VDD = [["TopMetal1", 473.95, 1662.54], ["TopMetal1", 1216.15, 1662.54], ["TopMetal1", 1981.54, 1662.54], ["TopMetal1", 745.08, 56.45], ["TopMetal1", 895.08, 56.45]]
+sources.VSS = [["TopMetal1", 1157.58, 1627.37], ["TopMetal1", 1307.58, 1627.37], ["TopMetal1", 1457.58, 1627.37], ["TopMetal1", 821.86, 26.34], ["TopMetal1", 1680.02, 26.34]]
 
 # Runs over 10,000 cells leave out the kit's extra rules, as a release does
 [decks]
