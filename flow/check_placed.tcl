@@ -232,7 +232,7 @@ proc scan_loads {net} {
             set master [[$cell getMaster] getName]
             if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
                 lappend found $cell
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || ($pin eq "A" && [string match scan_out_gate_* [$cell getName]])} {
                 foreach out [$cell getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
                 }
