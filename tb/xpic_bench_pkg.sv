@@ -765,6 +765,7 @@ package xpic_bench_pkg;
     longint reset_cycles = 0;
     longint in_ready_high_cycles = 0;
     longint in_ready_rise_cycle = 0;
+    longint in_ready_fall_cycle = 0;
     bit in_ready_before = 0;
     longint first_accepted_cycle = 0;
     int loads_started = 0;
@@ -803,6 +804,7 @@ package xpic_bench_pkg;
       end
       if (port.in_ready === 1'b1) in_ready_high_cycles++;
       if (port.in_ready === 1'b1 && !in_ready_before) in_ready_rise_cycle = core_cycle;
+      if (port.in_ready !== 1'b1 && in_ready_before) in_ready_fall_cycle = core_cycle;
       in_ready_before = (port.in_ready === 1'b1);
 
       // End of an MBIST run: frames discarded, macros cleared

@@ -15,6 +15,124 @@ package xpic_macro_pkg;
     if (first_violation == "") first_violation = {path, ": ", message};
   endfunction
 
+  // Macro instances in MBIST index order
+  localparam int MACROS = 14;
+
+  function automatic string macro_name(int index);
+    string names[MACROS];
+    names = '{"u_ovl_0", "u_ovl_1", "u_fwd_bank_0", "u_fwd_bank_1", "u_fwd_bank_2", "u_fwd_bank_3",
+              "u_wgt_bank_0", "u_wgt_bank_1", "u_wgt_bank_2", "u_wgt_bank_3",
+              "u_inv_bank_0", "u_inv_bank_1", "u_inv_bank_2", "u_inv_bank_3"};
+    if (index < 0 || index >= MACROS) return "";
+    return names[index];
+  endfunction
+
+  function automatic int macro_index(string name);
+    for (int m = 0; m < MACROS; m++) if (macro_name(m) == name) return m;
+    return -1;
+  endfunction
+
+  // Find the index of a model from its hierarchical path
+  function automatic int macro_number(string path);
+    for (int m = 0; m < MACROS; m++) if (contains(path, macro_name(m))) return m;
+    return -1;
+  endfunction
+
+  function automatic bit two_port(int index);
+    return (index >= 2 && index <= 5) || index >= 10;
+  endfunction
+
+  // Fault kinds
+  typedef enum int {
+    CELL,       // stuck cell, seen by every port
+    READ_A,     // stuck bit in port A's read data only
+    READ_B,     // stuck bit in port B's read data only
+    COUPLING    // a 0 to 1 write of the bit at aggressor forces the same bit at address
+  } fault_kind_t;
+
+  typedef struct {
+    int macro;
+    fault_kind_t kind;
+    int address;
+    int position;
+    bit level;
+    int aggressor;
+  } fault_t;
+
+  fault_t faults[$];
+  int fault_count[MACROS];
+
+  function automatic void clear_faults();
+    faults.delete();
+    foreach (fault_count[m]) fault_count[m] = 0;
+  endfunction
+
+  function automatic void add_fault(int macro, fault_kind_t kind, int address, int position, bit level,
+                                    int aggressor = 0);
+    fault_t fault;
+    fault.macro = macro;
+    fault.kind = kind;
+    fault.address = address;
+    fault.position = position;
+    fault.level = level;
+    fault.aggressor = aggressor;
+    faults.push_back(fault);
+    fault_count[macro]++;
+  endfunction
+
+  function automatic string describe(fault_t fault);
+    case (fault.kind)
+      CELL: return $sformatf("%s cell %0d bit %0d stuck at %0d", macro_name(fault.macro), fault.address,
+                             fault.position, fault.level);
+      READ_A: return $sformatf("%s port A read of %0d bit %0d stuck at %0d", macro_name(fault.macro),
+                               fault.address, fault.position, fault.level);
+      READ_B: return $sformatf("%s port B read of %0d bit %0d stuck at %0d", macro_name(fault.macro),
+                               fault.address, fault.position, fault.level);
+      default: return $sformatf("%s bit %0d rising at %0d forces %0d at %0d", macro_name(fault.macro),
+                                fault.position, fault.aggressor, fault.level, fault.address);
+    endcase
+  endfunction
+
+  // Apply stuck cells to a stored word
+  function automatic bit [63:0] stored(int macro, int address, bit [63:0] value);
+    if (macro < 0 || fault_count[macro] == 0) return value;
+    foreach (faults[i])
+      if (faults[i].macro == macro && faults[i].kind == CELL && faults[i].address == address)
+        value[faults[i].position] = faults[i].level;
+    return value;
+  endfunction
+
+  // Apply stuck cells and the port's read faults to a word read on port 0 (A) or 1 (B)
+  function automatic bit [63:0] read_word(int macro, int port, int address, bit [63:0] value);
+    fault_kind_t kind;
+    if (macro < 0 || fault_count[macro] == 0) return value;
+    kind = port ? READ_B : READ_A;
+    value = stored(macro, address, value);
+    foreach (faults[i])
+      if (faults[i].macro == macro && faults[i].kind == kind && faults[i].address == address)
+        value[faults[i].position] = faults[i].level;
+    return value;
+  endfunction
+
+  // Find the coupling fault that a write at the aggressor sets off
+  function automatic bit coupled(int macro, int address, bit [63:0] old_word, bit [63:0] new_word,
+                                 output int victim, output int position, output bit level);
+    victim = 0;
+    position = 0;
+    level = 0;
+    if (macro < 0 || fault_count[macro] == 0) return 0;
+    foreach (faults[i]) begin
+      if (faults[i].macro == macro && faults[i].kind == COUPLING && faults[i].aggressor == address &&
+          !old_word[faults[i].position] && new_word[faults[i].position]) begin
+        victim = faults[i].address;
+        position = faults[i].position;
+        level = faults[i].level;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Find the fault of one instance in +fault=NAME:ADDRESS:BIT[:LEVEL][,...]
   function automatic bit find_fault(string path, output int address, output int position, output bit level);
     string text, item;
@@ -58,6 +176,19 @@ package xpic_macro_pkg;
     return found;
   endfunction
 
+  // Find the model's index and load its +fault stuck cell
+  function automatic int register_macro(string path);
+    int index, address, position;
+    bit level;
+    index = macro_number(path);
+    if (index >= 0 && find_fault(path, address, position, level)) begin
+      add_fault(index, CELL, address, position, level);
+      $display("%s: bit %0d of address %0d stuck at %0d", path, position, address, level);
+    end
+    return index;
+  endfunction
+
+  // Match an instance name at a hierarchy boundary
   function automatic bit contains(string text, string part);
     if (part.len() == 0 || part.len() > text.len()) return 0;
     for (int i = 0; i + part.len() <= text.len(); i++) begin

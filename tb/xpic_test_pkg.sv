@@ -327,25 +327,15 @@ package xpic_test_pkg;
       note($sformatf("%s: run ended, %0d cycles from the request or the last output sample to in_ready", name, run_cycles));
     endtask
 
-    // Expected MBIST failures from the injected faults
-    function int macro_index(string name);
-      string names[14];
-      names = '{"u_ovl_0", "u_ovl_1", "u_fwd_bank_0", "u_fwd_bank_1", "u_fwd_bank_2", "u_fwd_bank_3",
-                "u_wgt_bank_0", "u_wgt_bank_1", "u_wgt_bank_2", "u_wgt_bank_3",
-                "u_inv_bank_0", "u_inv_bank_1", "u_inv_bank_2", "u_inv_bank_3"};
-      foreach (names[m]) if (names[m] == name) return m;
-      return -1;
-    endfunction
-
-    // Check the results of a finished run against the expected fail flags and addresses
-    task mbist_check_results(string name, bit [13:0] fails, int addresses[14]);
+    // Check the results of a finished run against the expected fail flags, addresses and ports
+    task mbist_check_results(string name, bit [13:0] fails, int addresses[14], bit [13:0] ports = '0);
       mbist_state_t state;
       bit [143:0] status;
       bit [31:0] expected;
       mbist_read(state);
       if (state.fail != fails) fail($sformatf("%s: MBIST_STATUS.fail is %b, expected %b", name, state.fail, fails));
       for (int m = 0; m < 14; m++) begin
-        expected = fails[m] ? {1'b1, 22'h0, 1'b0, 8'(addresses[m])} : 32'h0;
+        expected = fails[m] ? {1'b1, 22'h0, ports[m], 8'(addresses[m])} : 32'h0;
         bus.expect_read(REG_MBIST_FAIL + 16'(4 * m), 32'h8000_01FF, expected, $sformatf("%s: MBIST_FAIL[%0d]", name, m));
       end
       tap_mbist_status(status);
@@ -354,9 +344,9 @@ package xpic_test_pkg;
                        state.ignored, state.done, state.waiting, state.busy));
       if (status[17:4] != fails) fail($sformatf("%s: TAP MBIST_STATUS fail %b, expected %b", name, status[17:4], fails));
       for (int m = 0; m < 14; m++) begin
-        if (fails[m] && (status[18 + 9 * m +: 8] != 8'(addresses[m]) || status[26 + 9 * m] != 1'b0))
-          fail($sformatf("%s: TAP MBIST_STATUS macro %0d address %0d port %0d, expected %0d port 0", name, m,
-                         status[18 + 9 * m +: 8], status[26 + 9 * m], addresses[m]));
+        if (fails[m] && (status[18 + 9 * m +: 8] != 8'(addresses[m]) || status[26 + 9 * m] != ports[m]))
+          fail($sformatf("%s: TAP MBIST_STATUS macro %0d address %0d port %0d, expected %0d port %0d", name, m,
+                         status[18 + 9 * m +: 8], status[26 + 9 * m], addresses[m], ports[m]));
       end
     endtask
 
@@ -1197,21 +1187,120 @@ package xpic_test_pkg;
       check_errors("mbist");
     endtask
 
-    // Injected macro faults found by the March test
-    task test_mbist_fault();
-      mbist_state_t state;
-      longint run_cycles;
-      string text, item, name;
-      bit [13:0] fails;
-      int addresses[14];
-      int fields[3], count, start, value, m;
-      watchdog_cycles = 100000;
-      start_up();
-      fails = '0;
-      foreach (addresses[i]) addresses[i] = 0;
+    // Expected first failure of each macro under March C-, port A and then port B
+    function void march_expect(output bit [13:0] fails, output int addresses[14], output bit [13:0] ports);
+      bit [63:0] memory[256];
+      bit [63:0] mask, word, value, written;
+      int width, address, victim, position;
+      bit level;
+      for (int m = 0; m < 14; m++) begin
+        fails[m] = 0;
+        addresses[m] = 0;
+        ports[m] = 0;
+        if (xpic_macro_pkg::fault_count[m] == 0) continue;
+        width = (m < 2) ? 48 : (m >= 6 && m <= 9) ? 64 : 32;
+        mask = (width == 64) ? '1 : (64'd1 << width) - 64'd1;
+        foreach (memory[a]) memory[a] = '0;
+        for (int port = 0; port < (xpic_macro_pkg::two_port(m) ? 2 : 1) && !fails[m]; port++) begin
+          for (int element = 0; element < 6 && !fails[m]; element++) begin
+            for (int step = 0; step < 256 && !fails[m]; step++) begin
+              address = (element == 3 || element == 4) ? 255 - step : step;
 
-      // Parse the faults
-      if (!$value$plusargs("fault=%s", text)) fail("mbist_fault: no +fault given");
+              // Read the value of the last write
+              if (element != 0) begin
+                value = (element == 2 || element == 4) ? mask : '0;
+                word = xpic_macro_pkg::read_word(m, port, address, memory[address]);
+                if ((word & mask) != value) begin
+                  fails[m] = 1;
+                  addresses[m] = address;
+                  ports[m] = port;
+                end
+              end
+
+              // Write the element's value
+              if (element != 5) begin
+                value = (element == 1 || element == 3) ? mask : '0;
+                written = xpic_macro_pkg::stored(m, address, value);
+                if (xpic_macro_pkg::coupled(m, address, memory[address], written, victim, position, level))
+                  memory[victim][position] = level;
+                memory[address] = written;
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Width of a macro's word
+    function int macro_width(int m);
+      return (m < 2) ? 48 : (m >= 6 && m <= 9) ? 64 : 32;
+    endfunction
+
+    // Coupling fault that March C- finds first in a descending element
+    function void add_descending_coupling(int m, int low, int gap, int position, bit level);
+      if (level) xpic_macro_pkg::add_fault(m, xpic_macro_pkg::COUPLING, low, position, 1'b1, low + gap);
+      else xpic_macro_pkg::add_fault(m, xpic_macro_pkg::COUPLING, low + gap, position, 1'b0, low);
+    endfunction
+
+    // Load one of the fault sets of the test
+    task load_faults(int set);
+      int address, position, width;
+      xpic_macro_pkg::clear_faults();
+      for (int m = 0; m < 14; m++) begin
+        width = macro_width(m);
+        address = 1 + $urandom_range(253);
+        position = $urandom_range(width - 1);
+        case (set)
+
+          // Stuck cells in every macro, some with a second cell at an end of the array
+          1: begin
+            xpic_macro_pkg::add_fault(m, xpic_macro_pkg::CELL, address, position, m % 2);
+            if (m % 3 == 0)
+              xpic_macro_pkg::add_fault(m, xpic_macro_pkg::CELL, (m % 2) ? 0 : 255, (position + 7) % width, !(m % 2));
+          end
+
+          // Port B reads stuck at 0, couplings in the single-port macros
+          2: begin
+            if (xpic_macro_pkg::two_port(m)) begin
+              xpic_macro_pkg::add_fault(m, xpic_macro_pkg::READ_B, address, position, 1'b0);
+            end else begin
+              add_descending_coupling(m, $urandom_range(180), 1 + $urandom_range(60), position, m % 2);
+              if (m % 2 == 0)
+                add_descending_coupling(m, $urandom_range(180), 1 + $urandom_range(60), (position + 5) % width, 1'b0);
+            end
+          end
+
+          // Port B reads stuck at 1, couplings of the other level in the single-port macros
+          3: begin
+            if (xpic_macro_pkg::two_port(m))
+              xpic_macro_pkg::add_fault(m, xpic_macro_pkg::READ_B, address, position, 1'b1);
+            else
+              add_descending_coupling(m, $urandom_range(180), 1 + $urandom_range(60), position, !(m % 2));
+          end
+
+          // Port A reads and couplings in the two-port macros, single-port macros clean
+          4: begin
+            if (xpic_macro_pkg::two_port(m)) begin
+              if (m % 2) xpic_macro_pkg::add_fault(m, xpic_macro_pkg::READ_A, address, position, m % 4 == 1);
+              else add_descending_coupling(m, $urandom_range(180), 1 + $urandom_range(60), position, m % 4 == 0);
+              xpic_macro_pkg::add_fault(m, xpic_macro_pkg::READ_B, (address + 17) % 256, (position + 3) % width, 1'b1);
+            end
+          end
+
+          default: ;
+        endcase
+      end
+    endtask
+
+    // Read the +fault list of stuck cells (NAME:ADDRESS:BIT[:LEVEL],...)
+    task parse_faults();
+      string text, item, name;
+      int fields[3], count, start, value, m;
+      xpic_macro_pkg::clear_faults();
+      if (!$value$plusargs("fault=%s", text)) begin
+        fail("mbist_fault: no +fault given");
+        return;
+      end
       text = {text, ","};
       start = 0;
       for (int i = 0; i < text.len(); i++) begin
@@ -1220,6 +1309,7 @@ package xpic_test_pkg;
           start = i + 1;
           count = 0;
           value = 0;
+          fields[2] = 1;
           for (int j = 0; j <= item.len(); j++) begin
             if (j == item.len() || item[j] == ":") begin
               if (count == 0) name = item.substr(0, j - 1);
@@ -1230,20 +1320,49 @@ package xpic_test_pkg;
               value = value * 10 + (item[j] - "0");
             end
           end
-          m = macro_index(name);
-          if (m < 0) fail($sformatf("mbist_fault: unknown macro %s", name));
-          else begin
-            fails[m] = 1;
-            addresses[m] = fields[0];
-            note($sformatf("mbist_fault: %s (macro %0d) bit %0d of address %0d stuck", name, m, fields[1], fields[0]));
-          end
+          m = xpic_macro_pkg::macro_index(name);
+          if (m < 0 || count < 3) fail($sformatf("mbist_fault: bad fault %s", item));
+          else xpic_macro_pkg::add_fault(m, xpic_macro_pkg::CELL, fields[0], fields[1], fields[2][0]);
         end
       end
+    endtask
 
-      // Run from the bus and read the results both ways
-      bus.expect_write(REG_MBIST_CTRL, 32'h1, 0, "mbist_fault: MBIST_CTRL");
-      mbist_follow("mbist_fault", 0, run_cycles, state);
-      mbist_check_results("mbist_fault", fails, addresses);
+    // Injected macro faults found by the March test
+    task test_mbist_fault();
+      mbist_state_t state;
+      longint run_cycles, low_cycles, first_low_cycles;
+      bit [13:0] fails, ports;
+      int addresses[14];
+      string starts[6];
+      watchdog_cycles = 120000;
+      start_up();
+      starts = '{"bus", "bus", "TAP", "bus", "TAP", "bus"};
+      first_low_cycles = 0;
+
+      // Run once for each fault set, the +fault list first and no faults last
+      for (int set = 0; set < 6; set++) begin
+        if (set == 0) parse_faults();
+        else load_faults(set);
+        note($sformatf("mbist_fault: set %0d, %0d faults, start from the %s", set, xpic_macro_pkg::faults.size(), starts[set]));
+        foreach (xpic_macro_pkg::faults[i]) note($sformatf("mbist_fault: %s", xpic_macro_pkg::describe(xpic_macro_pkg::faults[i])));
+        march_expect(fails, addresses, ports);
+        wait_ready("mbist_fault");
+        wait_core(20);
+        if (starts[set] == "TAP") tap_mbist_start(1);
+        else bus.expect_write(REG_MBIST_CTRL, 32'h1, 0, "mbist_fault: MBIST_CTRL");
+        mbist_follow($sformatf("mbist_fault: set %0d", set), 0, run_cycles, state);
+        mbist_check_results($sformatf("mbist_fault: set %0d", set), fails, addresses, ports);
+
+        // Every run from an idle datapath holds in_ready low equally long
+        low_cycles = stream.in_ready_rise_cycle - stream.in_ready_fall_cycle;
+        note($sformatf("mbist_fault: set %0d fail %b, in_ready low for %0d cycles", set, fails, low_cycles));
+        if (low_cycles < 5126) fail($sformatf("mbist_fault: in_ready low for %0d cycles, shorter than a run", low_cycles));
+        if (set == 0) first_low_cycles = low_cycles;
+        else if (low_cycles != first_low_cycles)
+          fail($sformatf("mbist_fault: set %0d held in_ready low for %0d cycles, the first run for %0d", set, low_cycles,
+                         first_low_cycles));
+      end
+      xpic_macro_pkg::clear_faults();
     endtask
 
     // TAP instructions and resets
@@ -1256,6 +1375,8 @@ package xpic_test_pkg;
       bit [143:0] status;
       int no_faults[14];
       channel_source source;
+      bit [31:0] data;
+      bit error;
       watchdog_cycles = 100000;
       start_up();
       foreach (no_faults[m]) no_faults[m] = 0;
@@ -1297,6 +1418,23 @@ package xpic_test_pkg;
       for (int c = 0; c < 8; c++) stream.queue_burst(c, source);
       wait_drain("tap");
       port.scan_enable = 1'b0;
+
+      // The reset port drives the core flops directly in SCAN_MODE
+      note("tap: core reset in SCAN_MODE with scan_enable low");
+      jtag.instruction(4'b1000, "SCAN_MODE");
+      wait_fabric(4);
+      bus.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "tap: ID in SCAN_MODE");
+      assert_core_reset();
+      wait_fabric(4);
+      bus.read(REG_ID, data, error);
+      if (!error) fail($sformatf("tap: ID read during core reset in SCAN_MODE got OKAY with 0x%08h", data));
+      bus.expect_write(REG_CHAN_CFG, 32'h3, 1, "tap: CHAN_CFG write during core reset in SCAN_MODE");
+      jtag.logic_reset();
+      bus.read(REG_ID, data, error);
+      if (!error) fail("tap: ID read during core reset after leaving SCAN_MODE got OKAY");
+      release_core_reset();
+      wait_ready("tap: after the core reset in SCAN_MODE");
+      bus.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "tap: ID after the core reset in SCAN_MODE");
 
       note("tap: MBIST_CTRL and MBIST_STATUS");
       tap_mbist_start(0);

@@ -22,10 +22,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   reg [WIDTH-1:0] memory [0:255];
   reg [WIDTH-1:0] read_data;
-  reg             fault_on;
-  reg             fault_level;
-  integer         fault_address;
-  integer         fault_bit;
+  integer         index;
   realtime        period;
   realtime        last_edge;
   realtime        last_access;
@@ -33,28 +30,24 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   assign A_DOUT = read_data;
 
-  // Fill with random contents and find the fault
+  // Fill with random contents and find the macro index
   initial begin : fill
     integer a;
     period = 0.0;
     last_edge = -1.0;
     last_access = -1.0e9;
     last_enable_change = -1.0e9;
-    fault_on = xpic_macro_pkg::find_fault($sformatf("%m"), fault_address, fault_bit, fault_level);
-    if (fault_on) $display("%m: bit %0d of address %0d stuck at %0d", fault_bit, fault_address, fault_level);
+    index = xpic_macro_pkg::register_macro($sformatf("%m"));
     for (a = 0; a < 256; a = a + 1) memory[a] = WIDTH'({$urandom, $urandom});
     read_data = WIDTH'({$urandom, $urandom});
   end
 
-  // Apply the stuck bit
-  function [WIDTH-1:0] faulty(input [7:0] address, input [WIDTH-1:0] value);
-    faulty = value;
-    if (fault_on && address == fault_address[7:0]) faulty[fault_bit] = fault_level;
-  endfunction
-
   // Perform one access
   task access(input men, input wen, input ren, input [7:0] address, input [WIDTH-1:0] data, input [WIDTH-1:0] mask);
     reg [WIDTH-1:0] written;
+    integer victim;
+    integer position;
+    reg level;
     begin
       if (men && (wen || ren)) begin
         if (A_DLY !== 1'b1)
@@ -64,11 +57,13 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
         last_access = $realtime;
       end
       if (men && wen) begin
-        written = faulty(address, (memory[address] & ~mask) | (data & mask));
+        written = WIDTH'(xpic_macro_pkg::stored(index, address, 64'((memory[address] & ~mask) | (data & mask))));
         memory[address] <= written;
-        if (ren) read_data <= written;
+        if (xpic_macro_pkg::coupled(index, address, 64'(memory[address]), 64'(written), victim, position, level))
+          memory[victim[7:0]][position] <= level;
+        if (ren) read_data <= WIDTH'(xpic_macro_pkg::read_word(index, 0, address, 64'(written)));
       end else if (men && ren) begin
-        read_data <= faulty(address, memory[address]);
+        read_data <= WIDTH'(xpic_macro_pkg::read_word(index, 0, address, 64'(memory[address])));
       end
     end
   endtask

@@ -38,10 +38,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   reg [31:0] memory [0:255];
   reg [31:0] a_read_data;
   reg [31:0] b_read_data;
-  reg        fault_on;
-  reg        fault_level;
-  integer    fault_address;
-  integer    fault_bit;
+  integer    index;
   realtime   period;
   realtime   last_edge;
   realtime   a_access_time;
@@ -56,7 +53,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign A_DOUT = a_read_data;
   assign B_DOUT = b_read_data;
 
-  // Fill with random contents and find the fault
+  // Fill with random contents and find the macro index
   initial begin : fill
     integer a;
     period = 0.0;
@@ -69,18 +66,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     b_address = 8'd0;
     a_write = 1'b0;
     b_write = 1'b0;
-    fault_on = xpic_macro_pkg::find_fault($sformatf("%m"), fault_address, fault_bit, fault_level);
-    if (fault_on) $display("%m: bit %0d of address %0d stuck at %0d", fault_bit, fault_address, fault_level);
+    index = xpic_macro_pkg::register_macro($sformatf("%m"));
     for (a = 0; a < 256; a = a + 1) memory[a] = $urandom;
     a_read_data = $urandom;
     b_read_data = $urandom;
   end
-
-  // Apply the stuck bit
-  function [31:0] faulty(input [7:0] address, input [31:0] value);
-    faulty = value;
-    if (fault_on && address == fault_address[7:0]) faulty[fault_bit] = fault_level;
-  endfunction
 
   // Measure the clock period
   always @(posedge A_CLK or posedge A_BIST_CLK or posedge B_CLK or posedge B_BIST_CLK) begin
@@ -92,6 +82,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // Port A access
   task access_a(input men, input wen, input ren, input [7:0] address, input [31:0] data, input [31:0] mask);
     reg [31:0] written;
+    integer victim;
+    integer position;
+    reg level;
     begin
       if (men && (wen || ren)) begin
         if (A_DLY !== 1'b1)
@@ -105,11 +98,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         a_write = wen;
       end
       if (men && wen) begin
-        written = faulty(address, (memory[address] & ~mask) | (data & mask));
+        written = 32'(xpic_macro_pkg::stored(index, address, 64'((memory[address] & ~mask) | (data & mask))));
         memory[address] <= written;
-        if (ren) a_read_data <= written;
+        if (xpic_macro_pkg::coupled(index, address, 64'(memory[address]), 64'(written), victim, position, level))
+          memory[victim[7:0]][position] <= level;
+        if (ren) a_read_data <= 32'(xpic_macro_pkg::read_word(index, 0, address, 64'(written)));
       end else if (men && ren) begin
-        a_read_data <= faulty(address, memory[address]);
+        a_read_data <= 32'(xpic_macro_pkg::read_word(index, 0, address, 64'(memory[address])));
       end
     end
   endtask
@@ -133,6 +128,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // Port B access
   task access_b(input men, input wen, input ren, input [7:0] address, input [31:0] data, input [31:0] mask);
     reg [31:0] written;
+    integer victim;
+    integer position;
+    reg level;
     begin
       if (men && (wen || ren)) begin
         if (B_DLY !== 1'b1)
@@ -146,11 +144,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         b_write = wen;
       end
       if (men && wen) begin
-        written = faulty(address, (memory[address] & ~mask) | (data & mask));
+        written = 32'(xpic_macro_pkg::stored(index, address, 64'((memory[address] & ~mask) | (data & mask))));
         memory[address] <= written;
-        if (ren) b_read_data <= written;
+        if (xpic_macro_pkg::coupled(index, address, 64'(memory[address]), 64'(written), victim, position, level))
+          memory[victim[7:0]][position] <= level;
+        if (ren) b_read_data <= 32'(xpic_macro_pkg::read_word(index, 1, address, 64'(written)));
       end else if (men && ren) begin
-        b_read_data <= faulty(address, memory[address]);
+        b_read_data <= 32'(xpic_macro_pkg::read_word(index, 1, address, 64'(memory[address])));
       end
     end
   endtask
