@@ -142,4 +142,6 @@ from a second reading of the plan, in which nothing was run.
      - Holding registers have no reset, and each side clears its half of the
        handshake only from the other side's reset synchronized into its own
        clock.
-     - Testbench reset runs (fabric reset during a weight write).
+     - Testbench run ``resets``: a fabric reset at each of 16 phases of a
+       weight write, with every cut write found whole or not performed and
+       its neighbours unchanged (8 of 16 landed).

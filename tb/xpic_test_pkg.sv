@@ -701,6 +701,54 @@ package xpic_test_pkg;
       producer_on = 0;
       wait_drain("resets");
       note($sformatf("resets: %0d blocks checked", score.blocks_checked));
+
+      // Fabric reset at every phase of a weight write, with the datapath idle.
+      // The write must land whole or not at all, and no other weight may change.
+      note("resets: fabric reset across a weight write");
+      begin
+        bit [31:0] old_words[4];
+        bit [31:0] new_words[4];
+        bit [31:0] value;
+        bit [15:0] target[4];
+        int landed;
+        target[0] = weight_address(6, 37, 0);
+        target[1] = weight_address(6, 37, 1);
+        target[2] = weight_address(6, 38, 0);
+        target[3] = weight_address(7, 37, 0);
+        landed = 0;
+        for (int phase = 1; phase <= 16; phase++) begin
+          for (int index = 0; index < 4; index++) begin
+            bus.read(target[index], old_words[index], error);
+            if (error) fail($sformatf("resets: weight read at 0x%04h before phase %0d gave ERROR", target[index], phase));
+          end
+          value = (phase % 2) ? weight_word(4096, -4096) : weight_word(-2048, 3072);
+          if (value == old_words[0]) value = weight_word(1024, 1024);
+          fork
+            begin
+              cut = make_transfer(1, target[0], value);
+              bus.single(cut);
+            end
+            begin
+              wait_fabric(phase);
+              bus.bus.reset_n <= 1'b0;
+            end
+          join
+          wait_fabric(3);
+          @(posedge port.fabric_clk);
+          bus.bus.reset_n <= 1'b1;
+          for (int index = 0; index < 4; index++) begin
+            bus.read(target[index], new_words[index], error);
+            if (error) fail($sformatf("resets: weight read at 0x%04h after phase %0d gave ERROR", target[index], phase));
+          end
+          if (new_words[0] == value) landed++;
+          else if (new_words[0] != old_words[0])
+            fail($sformatf("resets: fabric reset at phase %0d left weight 0x%08h, neither 0x%08h nor 0x%08h", phase, new_words[0], old_words[0], value));
+          for (int index = 1; index < 4; index++)
+            if (new_words[index] != old_words[index])
+              fail($sformatf("resets: fabric reset at phase %0d changed weight 0x%04h from 0x%08h to 0x%08h", phase, target[index], old_words[index], new_words[index]));
+        end
+        note($sformatf("resets: %0d of 16 cut weight writes landed whole, the rest were not performed", landed));
+      end
       check_errors("resets");
     endtask
 
