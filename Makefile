@@ -29,13 +29,13 @@ dplace: build/dplace/xpic.odb
 # equivalence check of the stitched netlist against the RTL
 ci-flow: check check-bad-case equivalence early
 
-# Everything that CI runs: the sign-off's function checks, the model's own
+# Everything that CI runs: the sign-off's function checks with coverage, the model's own
 # checks, the flow through placement, and the early sign-off on its DEF
 SIGNOFF_JOBS := 8
 ci: ci-function ci-model ci-flow ci-early
 
 ci-function:
-	signoff run signoff/xpic.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci-model:
 	python3 model/check_model.py
