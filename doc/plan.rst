@@ -810,5 +810,89 @@ Testbench vectors
 Floorplan
 ---------
 
-The floorplan is derived in the floorplan script and summarized here once the
-first placement has run.
+The macros stand in two columns of face-to-face pairs, and the logic fills
+the central region between them. The upper macro of a pair is placed R0, so
+its pins (all on its bottom edge, Metal2) face down, and the lower macro is
+placed MX, so its pins face up. The wrappers' registers sit in the channel
+between the two macros, and the channel's inner end opens at its full width
+onto the central region. No macro is rotated, and every macro has a 5 um
+keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, north to south
+     - Pairs
+   * - west (702.83 um wide)
+     - ``u_fwd_bank_0`` / ``u_fwd_bank_1``, ``u_ovl_0`` / ``u_ovl_1``,
+       ``u_fwd_bank_2`` / ``u_fwd_bank_3``
+   * - east (784.48 um wide)
+     - ``u_inv_bank_0`` / ``u_inv_bank_1``, ``u_wgt_bank_0`` /
+       ``u_wgt_bank_1``, pin corridor, ``u_wgt_bank_2`` /
+       ``u_wgt_bank_3``, ``u_inv_bank_2`` / ``u_inv_bank_3``
+
+Each channel is first sized from the nets that it carries at 70% of the
+horizontal Metal3 and Metal5 tracks at its mouth, net of the Metal5 straps.
+The floorplan script prints the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Nets
+     - Sized height (um)
+     - Tracks
+   * - each forward and inverse pair
+     - 330
+     - 109.62
+     - 487
+   * - overlap pair, with the 54 ``in_*`` pins
+     - 294
+     - 98.28
+     - 436
+   * - each weight pair
+     - 308
+     - 102.06
+     - 453
+   * - pin corridor (54 ``out_*`` pins on every other track)
+     - 54
+     - 56.70
+     - 251
+
+The core width is the two columns plus the central region, and the central
+region follows from 54% utilization at about 1.4:1 with the measured cell
+area (798,198 um2 with scan flops) and 1,284,555 um2 of macros. That gives a
+core of 2319.36 x 1663.20 um (1.39:1) with a central region 832.05 um wide.
+The die adds about 10 um for pins on each side (2339.52 x 1685.88 um, the
+core edges snapped to the site and row grid). The east column fills 1,583 um
+of the core height at the sized channels, and each column's spare height is
+then handed to its channels, each up to 1.5 times its sized height.
+
+Pins
+  ``in_*`` pins lie on the west edge at the outer end of the overlap channel
+  and ``out_*`` pins on the east edge at the outer end of the corridor, each
+  north to south in the order valid, ready, first, channel, then H I, H Q, V
+  I and V Q from the top bit down. The bus, TAP, scan, clock and reset pins
+  lie on the south edge of the central region at a 3.84 um pitch, with
+  ``core_clk`` at the centre of the central region (x = 1128.96 um). The
+  integration notes list the full order.
+
+Power grid
+  Metal1 rails feed the rows. Horizontal Metal5 straps of 1.6 um in pairs
+  every 30.24 um cross the whole core, including the macros' vertical Metal4
+  supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which macro grids join
+  to them. Vertical TopMetal1 straps of 8 um at a 25 um pitch form two
+  interdigitated combs: a 24 um VDD bar along the north edge joins every VDD
+  strap, and a 30 um VSS bar along the south edge joins every VSS strap. The
+  chip's TopMetal2 feeds each rail at five taps on TopMetal1, three along the
+  north edge and two along the south edge. The taps that do not land on their
+  net's bar land on strap ends over the two transform engines, which draw
+  most of the current. The flow's own analysis at an estimated 249 mW reads
+  1.55% on VDD and 1.46% on VSS, against the limit of 1.6% at the workload
+  power (2% at 1.25 times it).
+
+Clock
+  ``core_clk`` enters at the south centre, runs north through the central
+  region, and branches to the six channel mouths and the logic. It reaches
+  44 macro clock pins and about 7,100 flops, within 3.0 ns of insertion delay
+  and 0.6 ns of skew.
