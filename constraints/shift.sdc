@@ -14,13 +14,15 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_pins u_tap.test_mode*/Q]
 # Hold scan_enable at 1, so every scan flop shifts.
 set_case_analysis 1 [get_ports scan_enable]
+# Hold the three resets inactive, as the tester does while it shifts. Their release is timed in the
+# functional and MBIST modes, and capture holds them too.
+set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n tap_trst_n}]
 
 # Electrical
 source constraints/electrical.sdc
 
 # Ports
-# Every port is budgeted at 40% of the shift period against the clock of its domain. The tester drives the
-# resets too, which test mode hands straight to the flops.
+# Every port is budgeted at 40% of the shift period against the clock of its domain.
 set budget [expr {0.4 * 40.0}]
 set core_inputs [get_ports {in_valid in_first in_chan[*] in_h_i[*] in_h_q[*] in_v_i[*] in_v_q[*] out_ready scan_in[*] core_rst_n}]
 set core_outputs [get_ports {in_ready out_valid out_first out_chan[*] out_h_i[*] out_h_q[*] out_v_i[*] out_v_q[*] scan_out[*]}]
