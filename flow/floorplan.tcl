@@ -172,7 +172,7 @@ puts [format "Core %.2f x %.2f um (%.2f:1), central region %.2f um wide" \
 
 # Give each column's spare height to its channels, keeping a row above, between and below the pairs,
 # and no channel more than half again its sized height. The sizing counts only the pairs' own nets at
-# full track capacity, while the router keeps half of Metal3 in reserve and the logic beside the
+# full track capacity, while the router keeps 30% of each layer in reserve and the logic beside the
 # macros adds nets at the mouths.
 foreach side {west east} {
     set pairs [set ${side}_pairs]
@@ -249,6 +249,49 @@ foreach instance [$block getInsts] {
 
 # Keep rows out of a 5 um halo around every macro
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Fence each channel for its own pair's wrappers, from the core edge to the mouth and between the
+# macro halos. Without it the placer fills the channels with central logic, and the wrappers spill
+# into their neighbours' channels, so that their nets must cross the macros, which block Metal1 to
+# Metal4. Placement fills the fences once the scan swap has made the final flops.
+foreach pair [concat $west_pairs $east_pairs] {
+    lassign $pair name upper lower
+    lassign [dict get $channel_span $name] bottom top
+    set upper_box [[inst $upper] getBBox]
+    if {[lsearch -index 0 $west_pairs $name] >= 0} {
+        set x0 $core_x0
+        set x1 [microns [$upper_box xMax]]
+    } else {
+        set x0 [microns [$upper_box xMin]]
+        set x1 $core_x1
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($bottom + $halo) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(($top - $halo) * $dbu)}]
+    puts [format "%-11s fence %.2f to %.2f um across, %.2f to %.2f um up" $name $x0 $x1 \
+        [expr {$bottom + $halo}] [expr {$top - $halo}]]
+}
+
+# Block placement in the rest of each column: the gaps between pairs, the pin corridor, the ends of
+# the column and the steps beside its narrower macros. The logic that the fences keep out would
+# otherwise settle there, behind the macros, and its nets would cross the macros to reach the channels.
+foreach side {west east} {
+    set pairs [set ${side}_pairs]
+    set width [column_width $pairs]
+    set x0 [expr {$side eq "west" ? $core_x0 : $core_x1 - $width}]
+    set x1 [expr {$side eq "west" ? $core_x0 + $width : $core_x1}]
+    set open [lmap pair $pairs { dict get $channel_span [lindex $pair 0] }]
+    set y $core_y0
+    foreach span [lsort -real -index 0 $open] {
+        lassign $span bottom top
+        odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($bottom * $dbu)}]
+        set y $top
+    }
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+}
 
 # Place the sample ports at the outer ends of the overlap channel and the corridor, north to south
 proc place_edge_pins {pins x bottom top layer} {

@@ -2,6 +2,93 @@
 
 source flow/design.tcl
 open_stage scan
+set block [ord::get_db_block]
+set halo [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+# Collect a pair's wrapper cells: the registers named after its two wrappers, and the unnamed cells
+# that serve only the pair, whose loads all lie in it and which take an input from it or its macros
+proc pair_cells {upper lower} {
+    set wrappers [lmap macro [list $upper $lower] { regsub {\.u_sram$} $macro {} }]
+    set named {}
+    foreach instance [$::block getInsts] {
+        set name [$instance getName]
+        if {[[$instance getMaster] isBlock]} continue
+        if {[string match "[lindex $wrappers 0].*" $name] || [string match "[lindex $wrappers 1].*" $name]} {
+            dict set named $instance 1
+        }
+    }
+    set seeds [dict merge $named [dict create [$::block findInst $upper] 1 [$::block findInst $lower] 1]]
+
+    # Take in the drivers whose loads all lie in the pair, working back from it
+    set inside $seeds
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach instance [dict keys $inside] {
+            foreach term [$instance getITerms] {
+                if {![$term isInputSignal]} continue
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getITermCount] > 80} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set candidate [$driver getInst]
+                if {[dict exists $inside $candidate] || [regexp {^u_} [$candidate getName]]} continue
+                set contained [expr {[llength [$net getBTerms]] == 0}]
+                foreach load [$net getITerms] {
+                    if {$load ne $driver && ![dict exists $inside [$load getInst]]} {
+                        set contained 0
+                    }
+                }
+                if {$contained} {
+                    dict set inside $candidate 1
+                    set grown 1
+                }
+            }
+        }
+    }
+
+    # Keep those of them that the pair feeds, so that the clients' own logic stays with the clients
+    set members $named
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach instance [dict keys $inside] {
+            if {[dict exists $seeds $instance] || [dict exists $members $instance]} continue
+            foreach term [$instance getITerms] {
+                set net [$term getNet]
+                if {![$term isInputSignal] || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+                if {[dict exists $members [$driver getInst]] || [dict exists $seeds [$driver getInst]]} {
+                    dict set members $instance 1
+                    set grown 1
+                    break
+                }
+            }
+        }
+    }
+    dict keys $members
+}
+
+# Fill each channel's fence with its pair's cells. The pair is the two macros that face the fence
+# across their halos.
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set pair {}
+    foreach instance [$block getInsts] {
+        if {![[$instance getMaster] isBlock]} continue
+        set macro [$instance getBBox]
+        if {[$macro xMax] <= [$box xMin] || [$macro xMin] >= [$box xMax]} continue
+        if {abs([$macro yMin] - [$box yMax]) <= $halo || abs([$macro yMax] - [$box yMin]) <= $halo} {
+            lappend pair [$instance getName]
+        }
+    }
+    require {[llength $pair] == 2} "fence [$region getName] faces [llength $pair] macros"
+    set group [odb::dbGroup_create $region [$region getName]]
+    set members [pair_cells {*}$pair]
+    foreach instance $members {
+        $group addInst $instance
+    }
+    puts [format "%-11s fence holds %d cells of %s" [$region getName] [llength $members] [join $pair " and "]]
+}
 
 # Spread the cells for timing, with the functional constraints and ideal clocks. A target density of 0.45
 # halved the global router's overflow at the east channel mouths, against 0.6.

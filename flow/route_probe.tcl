@@ -11,8 +11,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 if {[info exists ::env(LAYER_ADJUSTMENT)]} {
     set_global_routing_layer_adjustment Metal2-Metal5 $::env(LAYER_ADJUSTMENT)
 } else {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.3
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
 }
