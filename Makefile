@@ -16,6 +16,7 @@ all: dplace
 
 include tools/tools.mk
 include tools/netsim.mk
+include flow/backend.mk
 
 synth: build/synth/xpic.v
 floorplan: build/floorplan/xpic.odb

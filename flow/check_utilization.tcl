@@ -1,0 +1,38 @@
+# Utilization check
+
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/final/xpic.odb"}]
+read_db $database
+
+# The core was sized for 54% from the synthesized cells with scan flops. The tree, the repairs and the
+# tie cells then add up to a fifth to the cell area, which is 4 points here, so the placed figure must
+# lie between 1 point below the plan and 4 points above it.
+set plan 54.0
+set lowest [expr {$plan - 1.0}]
+set highest [expr {$plan + 4.0}]
+puts "CHECK placed utilization from $lowest% to $highest% (plan $plan%), $database"
+
+# Sum the placed cells and macros, without fill, over the core
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.0f um2: utilization %.2f%%" $cell_area $macro_area $core_area $utilization]
+
+if {$utilization < $lowest || $utilization > $highest} {
+    puts [format "FAIL utilization %.2f%% lies outside %.1f%% to %.1f%%" $utilization $lowest $highest]
+    exit 1
+}
+puts "PASS utilization"
