@@ -5,8 +5,8 @@ import sys
 
 import klayout.db as db
 
-pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 macros = [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
