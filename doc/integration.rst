@@ -9,7 +9,7 @@ function and floorplan are in the block specification.
 Outline and pins
 ----------------
 
-The die is 2339.52 x 1685.88 um and the core 2319.36 x 1663.20 um, with
+The die is 2341.92 x 1682.10 um and the core 2321.76 x 1659.42 um, with
 about 10 um for pins on every side. Signals use Metal1 to Metal5 and the
 block's supply grid uses Metal5 and TopMetal1, so your routing over the block
 can use TopMetal2 only.
@@ -36,7 +36,7 @@ can use TopMetal2 only.
        ``ahb_hreadyout``, ``ahb_irq``, ``ahb_hwdata[31:0]``,
        ``ahb_haddr[15:0]``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_hburst``,
        ``ahb_hprot``, ``ahb_hwrite``, ``ahb_hsel``, ``ahb_hready``,
-       ``fabric_rst_n``, ``fabric_clk``, ``core_clk`` (at x = 1128.96 um,
+       ``fabric_rst_n``, ``fabric_clk``, ``core_clk`` (at x = 1129.92 um,
        the centre of the central region), ``core_rst_n``, ``tap_tck``,
        ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``,
        ``scan_enable``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs

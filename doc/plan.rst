@@ -860,13 +860,24 @@ The floorplan script prints the count.
      - 251
 
 The core width is the two columns plus the central region, and the central
-region follows from 54% utilization at about 1.4:1 with the measured cell
-area (798,198 um2 with scan flops) and 1,284,555 um2 of macros. That gives a
-core of 2319.36 x 1663.20 um (1.39:1) with a central region 832.05 um wide.
-The die adds about 10 um for pins on each side (2339.52 x 1685.88 um, the
-core edges snapped to the site and row grid). The east column fills 1,583 um
-of the core height at the sized channels, and each column's spare height is
-then handed to its channels, each up to 1.5 times its sized height.
+region follows from 54% utilization at about 1.4:1 with the synthesized cell
+area (795,783 um2 with scan flops) and 1,284,555 um2 of macros. That gives a
+core of 2321.76 x 1659.42 um (1.40:1) with a central region 834.45 um wide.
+The die adds about 10 um for pins on each side (2341.92 x 1682.10 um, the
+core edges snapped to the site and row grid). Pairs stand back to back, 11.34
+um apart (their two halos and a row), because no net runs between them. The
+east column fills 1,526 um of the core height at the sized channels, and each
+column's spare height is then handed to its channels, each up to 1.5 times
+its sized height. The east channels end at 136.08 um (inverse pairs) and
+128.52 um (weight pairs), the west ones at 162.54 um and 147.42 um.
+
+Only the pair's own nets may cross a channel's mouth. Every tied pin gets a
+tie cell of its own beside it, each channel's scan enables hang behind one
+buffer at its mouth, and the buffers that placement and repair add on a
+pair's nets join the pair's fence. With these, about 310 nets cross each
+east mouth after placement, against 450 to 700 when one tie cell and one
+scan enable tree served the whole block and the read data's buffers stood
+outside the fences.
 
 Pins
   ``in_*`` pins lie on the west edge at the outer end of the overlap channel
@@ -874,7 +885,7 @@ Pins
   north to south in the order valid, ready, first, channel, then H I, H Q, V
   I and V Q from the top bit down. The bus, TAP, scan, clock and reset pins
   lie on the south edge of the central region at a 3.84 um pitch, with
-  ``core_clk`` at the centre of the central region (x = 1128.96 um). The
+  ``core_clk`` at the centre of the central region (x = 1129.92 um). The
   integration notes list the full order.
 
 Power grid

@@ -43,3 +43,82 @@ proc require {condition message} {
         error "check failed: $message"
     }
 }
+
+# List the cells of the block, to tell later the ones that a step adds
+proc present_cells {} {
+    set cells {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        dict set cells $instance 1
+    }
+    return $cells
+}
+
+# Put each group of added cells that share nets into a channel's fence group when every other cell on
+# their nets lies in that group or is one of the two macros that face the fence. Repair and
+# timing-driven placement give their buffers no group, and the legalizer would keep them out of the
+# channel, so that a macro pin's net would leave through the mouth to a buffer and come back. A
+# buffer that a central driver feeds stays at the mouth, since moved into the fence it would leave the
+# driver a long wire after the last repair.
+proc adopt_cells {known} {
+    set block [ord::get_db_block]
+    set halo [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set facing {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set box [lindex [$region getBoundaries] 0]
+        foreach instance [$block getInsts] {
+            if {![[$instance getMaster] isBlock]} continue
+            set macro [$instance getBBox]
+            if {[$macro xMax] <= [$box xMin] || [$macro xMin] >= [$box xMax]} continue
+            if {abs([$macro yMin] - [$box yMax]) <= $halo || abs([$macro yMax] - [$box yMin]) <= $halo} {
+                dict set facing $instance $group
+            }
+        }
+    }
+
+    # Collect the added cells without a group
+    set added {}
+    foreach instance [$block getInsts] {
+        if {[$instance getGroup] eq "NULL" && ![dict exists $known $instance] && ![[$instance getMaster] isBlock]} {
+            dict set added $instance 1
+        }
+    }
+
+    # Walk each set of added cells joined by nets, and note the groups of the other cells on those nets
+    set adopted 0
+    set seen {}
+    foreach start [dict keys $added] {
+        if {[dict exists $seen $start]} continue
+        dict set seen $start 1
+        set members [list $start]
+        set groups {}
+        for {set index 0} {$index < [llength $members]} {incr index} {
+            foreach term [[lindex $members $index] getITerms] {
+                if {![$term isOutputSignal] && ![$term isInputSignal]} continue
+                if {[set net [$term getNet]] eq "NULL"} continue
+                if {[llength [$net getBTerms]]} { dict set groups NULL 1 }
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[dict exists $added $cell]} {
+                        if {![dict exists $seen $cell]} {
+                            dict set seen $cell 1
+                            lappend members $cell
+                        }
+                    } elseif {[dict exists $facing $cell]} {
+                        dict set groups [dict get $facing $cell] 1
+                    } else {
+                        dict set groups [$cell getGroup] 1
+                    }
+                }
+            }
+        }
+        set groups [dict keys $groups]
+        if {[llength $groups] == 1 && $groups ne "NULL"} {
+            foreach cell $members {
+                $groups addInst $cell
+                incr adopted
+            }
+        }
+    }
+    puts "Put $adopted new cells into the channel fences"
+}

@@ -107,7 +107,9 @@ set east_pairs {
     {weight_b u_wgt_bank_2.u_sram u_wgt_bank_3.u_sram {}}
     {inverse_b u_inv_bank_2.u_sram u_inv_bank_3.u_sram {}}
 }
-set pair_gap 40.0
+# Stand the pairs back to back, their halos apart. No net runs between them, and the spare height
+# goes to the channels.
+set pair_gap [expr {ceil(2 * $halo / $row_height) * $row_height}]
 
 puts "Channel      nets  height  tracks  use"
 foreach pair [concat $west_pairs $east_pairs] {

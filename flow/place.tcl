@@ -92,7 +92,42 @@ foreach region [$block getRegions] {
 
 # Spread the cells for timing, with the functional constraints and ideal clocks. A target density of 0.45
 # halved the global router's overflow at the east channel mouths, against 0.6.
+set known_cells [present_cells]
+
+# Give every tied pin a tie cell of its own beside it. One tie cell for the whole block fanned out through
+# the central region, and its buffered branches entered each east channel some 40 times.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Feed each channel's scan enables through a buffer of their own at its mouth, so that one branch of the
+# enable tree enters each channel instead of some 80. Timing-driven placement removes buffers that it
+# did not make, so these stay untouchable until detailed placement.
+set enable_net [$block findNet scan_enable]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set loads {}
+    foreach term [$enable_net getITerms] {
+        if {[[$term getInst] getGroup] eq $group} {
+            lappend loads [get_pins [$term getName]]
+        }
+    }
+    set core [$block getCoreArea]
+    set mouth_x [expr {[$box xMin] == [$core xMin] ? [$box xMax] - 20 * $dbu : [$box xMin] + 20 * $dbu}]
+    set location [list [expr {double($mouth_x) / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set name "[$region getName]_scan_enable"
+    set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location -buffer_name $name -net_name $name]
+    puts "[$region getName]: [llength $loads] scan enables behind one buffer"
+}
+adopt_cells $known_cells
+set known_cells [present_cells]
 global_placement -timing_driven -density 0.45 -random_seed 1
+
+# Take the buffers that timing-driven placement kept into the fences that they serve. Left out, the
+# buffers on the SRAMs' read data stood beyond the east mouths, and each of those nets crossed a
+# mouth twice. The stitch stage's legalization moves them into their fences.
+adopt_cells $known_cells
 
 # Report the placed timing
 estimate_parasitics -placement
