@@ -367,3 +367,11 @@ than IEEE 1149.1 describes. ``test_mode`` changes at that edge.
 A TAP reset (``tap_trst_n`` or the Test-Logic-Reset state) sets the
 instruction to ``IDCODE`` and ``test_mode`` to 0. It does not stop an MBIST
 run.
+
+While ``test_mode`` is 1, ``scan_enable`` high shifts every scan chain, and
+each shift overwrites every flop except the TAP's state, instruction and
+``test_mode`` registers. The stream and bus outputs then carry no valid
+transfers, and the functional state after a shift is undefined. You must
+assert ``core_rst_n`` and ``fabric_rst_n`` after leaving ``SCAN_MODE`` and
+before functional use. While ``test_mode`` is 0, ``scan_enable`` has no
+effect.

@@ -8,6 +8,11 @@ package xpic_bench_pkg;
   longint core_cycle = 0;
   int errors = 0;
 
+  // Set from a scan shift until the core and fabric resets after it have been
+  // released. The stream and bus outputs carry no valid transfers then, so the
+  // checkers leave them unjudged.
+  bit outputs_undefined = 0;
+
   // Report a failed check
   function automatic void fail(string message);
     errors++;
@@ -122,10 +127,10 @@ package xpic_bench_pkg;
         if (data_index >= 0) begin
           if (!bus.hreadyout) begin
             if (bus.hresp) begin
-              if (error_seen) fail($sformatf("bus: ERROR first cycle repeated at 0x%04h", list[data_index].address));
+              if (error_seen && !outputs_undefined) fail($sformatf("bus: ERROR first cycle repeated at 0x%04h", list[data_index].address));
               error_seen = 1;
             end else if (error_seen) begin
-              fail($sformatf("bus: ERROR response at 0x%04h dropped HRESP before HREADY", list[data_index].address));
+              if (!outputs_undefined) fail($sformatf("bus: ERROR response at 0x%04h dropped HRESP before HREADY", list[data_index].address));
               error_seen = 0;
             end
             list[data_index].wait_cycles++;
@@ -135,9 +140,9 @@ package xpic_bench_pkg;
           list[data_index].error = bus.hresp;
           list[data_index].end_cycle = core_cycle;
           list[data_index].done = 1;
-          if (bus.hresp && !error_seen)
+          if (bus.hresp && !error_seen && !outputs_undefined)
             fail($sformatf("bus: ERROR response at 0x%04h lasted one cycle", list[data_index].address));
-          if (list[data_index].trans[1] == 1'b0 && (list[data_index].wait_cycles != 0 || bus.hresp))
+          if (list[data_index].trans[1] == 1'b0 && (list[data_index].wait_cycles != 0 || bus.hresp) && !outputs_undefined)
             fail($sformatf("bus: IDLE or BUSY transfer at 0x%04h not answered with a zero-wait OKAY", list[data_index].address));
           error_seen = 0;
           data_index = -1;
@@ -765,9 +770,12 @@ package xpic_bench_pkg;
     longint reset_cycles = 0;
     longint in_ready_high_cycles = 0;
     longint in_ready_rise_cycle = 0;
+    realtime in_ready_rise_time = 0;
     longint in_ready_fall_cycle = 0;
     bit in_ready_before = 0;
     longint first_accepted_cycle = 0;
+    realtime edge_time = 0;
+    realtime core_period = 0;
     int loads_started = 0;
     bit mbist_clear_armed = 0;
 
@@ -786,13 +794,15 @@ package xpic_bench_pkg;
     function void clock_edge();
       input_item item;
       core_cycle++;
+      if (edge_time > 0) core_period = $realtime - edge_time;
+      edge_time = $realtime;
 
       // Ports held during core reset and the clear after it
       if (!port.core_rst_n) begin
         release_cycles = 0;
         reset_cycles++;
-        if (reset_cycles > 1 && port.in_ready !== 1'b0) fail("reset: in_ready is not low during core reset");
-        if (reset_cycles > 1 && port.out_valid !== 1'b0) fail("reset: out_valid is not low during core reset");
+        if (reset_cycles > 1 && !outputs_undefined && port.in_ready !== 1'b0) fail("reset: in_ready is not low during core reset");
+        if (reset_cycles > 1 && !outputs_undefined && port.out_valid !== 1'b0) fail("reset: out_valid is not low during core reset");
       end else begin
         reset_cycles = 0;
         release_cycles++;
@@ -803,7 +813,10 @@ package xpic_bench_pkg;
         if (release_cycles == 8) xpic_macro_pkg::checks = 1;
       end
       if (port.in_ready === 1'b1) in_ready_high_cycles++;
-      if (port.in_ready === 1'b1 && !in_ready_before) in_ready_rise_cycle = core_cycle;
+      if (port.in_ready === 1'b1 && !in_ready_before) begin
+        in_ready_rise_cycle = core_cycle;
+        in_ready_rise_time = $realtime;
+      end
       if (port.in_ready !== 1'b1 && in_ready_before) in_ready_fall_cycle = core_cycle;
       in_ready_before = (port.in_ready === 1'b1);
 
@@ -824,7 +837,7 @@ package xpic_bench_pkg;
       end
 
       // Output transfer and the valid rule
-      if (port.core_rst_n) begin
+      if (port.core_rst_n && !outputs_undefined) begin
         if (held_valid && (port.out_valid !== 1'b1 ||
             {port.out_first, port.out_chan, port.out_h_i, port.out_h_q, port.out_v_i, port.out_v_q} !== held_data))
           fail("output: out_valid fell or the sample changed before it was taken");

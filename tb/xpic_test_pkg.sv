@@ -1100,6 +1100,7 @@ package xpic_test_pkg;
       int re, im;
       bit [143:0] status;
       int no_faults[14];
+      longint window_start, window_end;
       watchdog_cycles = 250000;
       start_up();
       make_sources(600, 200, 0.25);
@@ -1131,6 +1132,19 @@ package xpic_test_pkg;
       bus.expect_read(REG_CHAN_CFG + 16'd4, 32'h10F, 32'h2, "mbist: CHAN_CFG during the run");
       mbist_follow("mbist: bus start", 1, run_cycles, state);
       if (state.ignored) fail("mbist: ignored set by a single start");
+
+      // Count the power window back from the in_ready rise that ends the run, the only
+      // port edge a fixed number of cycles from the BIST enables. They rise 5,126 cycles
+      // before it and fall 3 cycles before it, and the window leaves a few cycles at each end.
+      window_start = stream.in_ready_rise_cycle - 5122;
+      window_end = stream.in_ready_rise_cycle - 7;
+      if (window_start <= score.last_output_cycle || window_start <= stream.in_ready_fall_cycle)
+        fail($sformatf("mbist: power window starts at cycle %0d, not after the last output sample (%0d) and the in_ready fall (%0d)",
+                       window_start, score.last_output_cycle, stream.in_ready_fall_cycle));
+      $display("FIGURE mbist_start_ns %0d",
+               $rtoi($ceil(stream.in_ready_rise_time - (stream.in_ready_rise_cycle - window_start) * stream.core_period)));
+      $display("FIGURE mbist_end_ns %0d",
+               $rtoi($floor(stream.in_ready_rise_time - (stream.in_ready_rise_cycle - window_end) * stream.core_period)));
       mbist_check_results("mbist: bus start", 14'h0, no_faults);
       wait_fabric(4);
       if (bus.bus.irq !== 1'b1) fail("mbist: ahb_irq low after a run with the MBIST interrupt enabled");
@@ -1454,11 +1468,24 @@ package xpic_test_pkg;
       jtag.instruction(4'b1000, "SCAN_MODE");
       jtag.shift_dr({248'h0, 8'h6C}, 9, tdo);
       if (tdo[8:0] != {8'h6C, 1'b0}) fail($sformatf("tap: SCAN_MODE register shifted 0x%03h", tdo[8:0]));
+      outputs_undefined = 1;
       port.scan_enable = 1'b1;
       wait_core(50);
       jtag.hard_reset(2);
       jtag.shift_dr('0, 32, tdo);
       if (tdo[31:0] != 32'h1000_0001) fail("tap: instruction not IDCODE after TRST");
+
+      // Reset the core and the bus, because a shift leaves their state undefined
+      note("tap: core and fabric resets after leaving SCAN_MODE, scan_enable still high");
+      assert_core_reset();
+      @(posedge port.fabric_clk);
+      bus.bus.reset_n <= 1'b0;
+      wait_fabric(8);
+      @(posedge port.fabric_clk);
+      bus.bus.reset_n <= 1'b1;
+      release_core_reset();
+      outputs_undefined = 0;
+
       note("tap: traffic with scan_enable high after the TAP reset");
       source = new();
       source.noise_h = 900.0;
