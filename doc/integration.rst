@@ -9,7 +9,7 @@ function and floorplan are in the block specification.
 Outline and pins
 ----------------
 
-The die is 2341.92 x 1682.10 um and the core 2321.76 x 1659.42 um, with
+The die is 2422.56 x 1738.80 um and the core 2402.40 x 1716.12 um, with
 about 10 um for pins on every side. Signals use Metal1 to Metal5 and the
 block's supply grid uses Metal5 and TopMetal1, so your routing over the block
 can use TopMetal2 only.
@@ -30,13 +30,13 @@ can use TopMetal2 only.
      - north to south: ``out_valid``, ``out_ready``, ``out_first``,
        ``out_chan[2:0]``, ``out_h_i[11:0]``, ``out_h_q``, ``out_v_i``,
        ``out_v_q``
-   * - south, central region, 3.84 um pitch
+   * - south, central region, 4.32 um pitch
      - bus, TAP, scan, clocks and resets
      - west to east: ``ahb_hrdata[31:0]``, ``ahb_hresp``,
        ``ahb_hreadyout``, ``ahb_irq``, ``ahb_hwdata[31:0]``,
        ``ahb_haddr[15:0]``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_hburst``,
        ``ahb_hprot``, ``ahb_hwrite``, ``ahb_hsel``, ``ahb_hready``,
-       ``fabric_rst_n``, ``fabric_clk``, ``core_clk`` (at x = 1129.92 um,
+       ``fabric_rst_n``, ``fabric_clk``, ``core_clk`` (at x = 1170.24 um,
        the centre of the central region), ``core_rst_n``, ``tap_tck``,
        ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``,
        ``scan_enable``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs

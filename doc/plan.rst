@@ -505,7 +505,10 @@ Scan
   and hands the flops' asynchronous resets to the domain's reset port. The
   TAP's own state register, instruction register and ``test_mode`` register
   are not scanned, because they hold the test set-up during shift and capture.
-  Every other flop is scanned. There are 16 chains (``scan_in[15:0]``,
+  Every other flop is scanned, and its scan enable is ``scan_enable`` gated
+  with ``test_mode``, so that ``scan_enable`` does nothing in functional
+  mode. A shift leaves the functional state undefined, so the core and
+  fabric resets must follow before functional use. There are 16 chains (``scan_in[15:0]``,
   ``scan_out[15:0]``), within 2% of each other's length, ordered by placement
   after the first global placement. In every chain the falling-edge flops
   come ahead of the rising-edge flops, so no rising-edge flop feeds a
@@ -860,16 +863,18 @@ The floorplan script prints the count.
      - 251
 
 The core width is the two columns plus the central region, and the central
-region follows from 54% utilization at about 1.4:1 with the synthesized cell
-area (795,783 um2 with scan flops) and 1,284,555 um2 of macros. That gives a
-core of 2321.76 x 1659.42 um (1.40:1) with a central region 834.45 um wide.
-The die adds about 10 um for pins on each side (2341.92 x 1682.10 um, the
-core edges snapped to the site and row grid). Pairs stand back to back, 11.34
-um apart (their two halos and a row), because no net runs between them. The
-east column fills 1,526 um of the core height at the sized channels, and each
-column's spare height is then handed to its channels, each up to 1.5 times
-its sized height. The east channels end at 136.08 um (inverse pairs) and
-128.52 um (weight pairs), the west ones at 162.54 um and 147.42 um.
+region follows from 54% utilization of the routed layout at about 1.4:1. The
+clock tree, the tie cells, the port buffers and repair grow the cell area from
+the scan netlist's 795,783 um2 by 18.3% (941,140 um2 after routing), and with
+1,284,555 um2 of macros that gives a core of 2402.40 x 1716.12 um (1.40:1)
+with a central region 915.09 um wide. The die adds about 10 um for pins on
+each side (2422.56 x 1738.80 um, the core edges snapped to the site and row
+grid). Pairs stand back to back, 11.34 um apart (their two halos and a row),
+because no net runs between them. The east column fills 1,526 um of the core
+height at the sized channels, and each column's spare height is then handed
+to its channels, each up to 1.5 times its sized height. The east channels end
+at 151.20 um (inverse pairs) and 143.64 um (weight pairs), the west ones at
+162.54 um and 147.42 um.
 
 Only the pair's own nets may cross a channel's mouth. Every tied pin gets a
 tie cell of its own beside it, each channel's scan enables hang behind one
@@ -884,8 +889,8 @@ Pins
   and ``out_*`` pins on the east edge at the outer end of the corridor, each
   north to south in the order valid, ready, first, channel, then H I, H Q, V
   I and V Q from the top bit down. The bus, TAP, scan, clock and reset pins
-  lie on the south edge of the central region at a 3.84 um pitch, with
-  ``core_clk`` at the centre of the central region (x = 1129.92 um). The
+  lie on the south edge of the central region at a 4.32 um pitch, with
+  ``core_clk`` at the centre of the central region (x = 1170.24 um). The
   integration notes list the full order.
 
 Power grid

@@ -29,8 +29,9 @@ proc check {name description faults} {
 puts "Checking $database"
 
 # Utilization.
-# The floorplan sizes the core for 54% with the cells of the scan netlist. Placement adds buffers and
-# sizes cells up, which the plan allows for with 3 points above it; the tree and hold repair come later.
+# The floorplan sizes the core for 54% once the tree, the tie cells, the port buffers and repair have
+# grown the scan netlist's cells by 18.3%. Global placement, with a tie cell for every tied pin that
+# detailed placement merges later, stands near 52.5%.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
@@ -40,8 +41,8 @@ foreach instance [$block getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-set faults [expr {$utilization >= 53.5 && $utilization <= 57.0 ? {} : [list "out of range"]}]
-check utilization [format "%.1f%% of the core, planned 54%%, accepted 53.5%% to 57%%" $utilization] $faults
+set faults [expr {$utilization >= 51.5 && $utilization <= 54.0 ? {} : [list "out of range"]}]
+check utilization [format "%.1f%% of the core, planned 54%% after routing and 52.5%% here, accepted 51.5%% to 54%%" $utilization] $faults
 
 # Macros: the pairs from north to south, each upper macro with its pins facing down (R0) and each lower
 # one facing up (MX), flush with their column's core edge

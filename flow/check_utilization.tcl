@@ -3,12 +3,11 @@
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/final/xpic.odb"}]
 read_db $database
 
-# The core was sized for 54% from the synthesized cells with scan flops. The tree, the repairs and the
-# tie cells then add up to a fifth to the cell area, which is 4 points here, so the placed figure must
-# lie between 1 point below the plan and 4 points above it.
+# The core was sized for 54% of the routed layout, with the measured growth of the cell area from the
+# scan netlist, so the routed figure must lie within 1 point below the plan and 2 points above it.
 set plan 54.0
 set lowest [expr {$plan - 1.0}]
-set highest [expr {$plan + 4.0}]
+set highest [expr {$plan + 2.0}]
 puts "CHECK placed utilization from $lowest% to $highest% (plan $plan%), $database"
 
 # Sum the placed cells and macros, without fill, over the core

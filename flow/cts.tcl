@@ -173,6 +173,26 @@ if {[llength $gated_nets]} {
     clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none -max_skew 0.15
 }
 clock_tree_synthesis -clk_nets $heads -apply_ndr none -max_skew 0.2
+
+# Split the loads of a head that drives more than eight, which the builder can leave at the top of a
+# small branch, among buffers that each drive eight at most, neighbours together
+foreach net $heads {
+    set loads [lsort -real -index 1 [lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        list [get_full_name $pin] {*}[pin_location [$block findITerm [get_full_name $pin]]]
+    }]]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    if {$groups < 2} continue
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / [llength $part]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $part { lindex $load 0 }] \
+            -location [list $x $y] -buffer_name ${net}_split -net_name ${net}_split
+    }
+    puts "Split [llength $loads] loads of $net among $groups buffers"
+}
+detailed_placement
 clock_tree_synthesis -clk_nets core_clk -apply_ndr full -max_skew 0.25
 set root [lindex [get_cells -of_objects [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]] 0]
 puts "Root [get_full_name $root] ([get_property $root ref_name]) at ([join [lmap value [[$block findInst [get_full_name $root]] getLocation] { format %.1f [microns $value] }] {, }])"

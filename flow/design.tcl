@@ -58,8 +58,9 @@ proc present_cells {} {
 # timing-driven placement give their buffers no group, and the legalizer would keep them out of the
 # channel, so that a macro pin's net would leave through the mouth to a buffer and come back. A
 # buffer that a central driver feeds stays at the mouth, since moved into the fence it would leave the
-# driver a long wire after the last repair.
-proc adopt_cells {known} {
+# driver a long wire after the last repair. With through_ports, a port on a net does not stop it, so
+# that a port's buffer joins the fence of the cells that it serves.
+proc adopt_cells {known {through_ports 0}} {
     set block [ord::get_db_block]
     set halo [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set facing {}
@@ -96,7 +97,7 @@ proc adopt_cells {known} {
             foreach term [[lindex $members $index] getITerms] {
                 if {![$term isOutputSignal] && ![$term isInputSignal]} continue
                 if {[set net [$term getNet]] eq "NULL"} continue
-                if {[llength [$net getBTerms]]} { dict set groups NULL 1 }
+                if {[llength [$net getBTerms]] && !$through_ports} { dict set groups NULL 1 }
                 foreach other [$net getITerms] {
                     set cell [$other getInst]
                     if {[dict exists $added $cell]} {

@@ -25,9 +25,45 @@ foreach instance [$block getInsts] {
     }
 }
 
-# Repair slew, load and fanout: this builds the buffer tree of scan_enable and of the other wide nets
+# Buffer every port, so that no port meets logic directly. A buffer that serves a pair's channel joins
+# its fence, as the in_* ports' buffers at the overlap channel do.
+buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} continue
+    if {[$port getIoType] eq "INPUT"} {
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 1} continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net
+    puts "Buffered [$port getName] by hand"
+}
+adopt_cells $known_cells 1
+
+# Keep repair off the nets between the ports and their buffers, or it hangs loads on the port again
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$port getName] ni $clock_ports} {
+        $net setDoNotTouch 1
+    }
+}
+
+# Repair slew, load, fanout and long wires: this builds the buffer tree of the scan enable and of the
+# other wide nets. The wire limit also serves the nets that case analysis holds constant in every
+# mode, such as the scan hold of the macro enables, whose slew the repair does not see.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 600
 adopt_cells $known_cells
 
 # Legalize, repair setup with ideal clocks, and legalize again

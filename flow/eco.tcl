@@ -33,11 +33,15 @@ proc cell_states {} {
 
 # Run repair rounds until setup and hold are met in every scene, three at most. Each round frees the rows
 # of fill, repairs on the routed parasitics, places only the new and resized cells, and routes again the
-# nets whose pins changed or moved.
+# nets whose pins changed or moved. Setup keeps 0.2 ns in hand, because the sign-off's slow corner takes
+# the extraction rules' capacitance times 1.12, where the flow takes it as it stands: a long wire into
+# a weight channel read 0.163 ns here and -0.006 ns at sign-off.
+set setup_margin 0.2
+set hold_margin 0.03
 for {set round 1} {$round <= 3} {incr round} {
     set missing 0
     foreach scene [sta::scenes] {
-        if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+        if {1e9 * [sta::worst_slack_scene $scene max] < $setup_margin || [sta::worst_slack_scene $scene min] < 0} {
             incr missing
         }
     }
@@ -47,9 +51,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0.02
-    repair_timing -hold -hold_margin 0.03
+    repair_design -max_wire_length 600
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
 
     # Place the new and resized cells, and keep every other cell where it stands
     set locked {}

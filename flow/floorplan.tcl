@@ -158,12 +158,16 @@ proc column_width {pairs} {
 set west_width [column_width $west_pairs]
 set east_width [column_width $east_pairs]
 
-# Derive the core: 54% utilization at 1.4:1 sets the height, which the taller column must fit with a row
-# to spare above, between and below its pairs, and the central region takes the rest of the width
+# Derive the core: 54% utilization at 1.4:1 of the routed layout sets the height, which the taller
+# column must fit with a row to spare above, between and below its pairs, and the central region takes
+# the rest of the width. The clock tree, the tie cells, the port buffers and repair grow the cell area
+# from the scan netlist's by 18.3% (941,140 um2 after routing, against 795,783 um2), and the outline
+# was frozen with that growth.
 set site_width 0.48
 set utilization 0.54
 set aspect 1.4
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set layout_growth 1.183
+set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
 set core_height [expr {max(sqrt($core_area / $aspect), max($west_height, $east_height) + ([llength $east_pairs] + 1) * $row_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]

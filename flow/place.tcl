@@ -102,7 +102,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # Feed each channel's scan enables through a buffer of their own at its mouth, so that one branch of the
 # enable tree enters each channel instead of some 80. Timing-driven placement removes buffers that it
 # did not make, so these stay untouchable until detailed placement.
-set enable_net [$block findNet scan_enable]
+set enable_net [$block findNet scan_shift]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]

@@ -35,7 +35,7 @@ global_route {*}$overflow -congestion_report_file $build/route/congestion.rpt -v
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 report_scenes "Global route"
-repair_design
+repair_design -max_wire_length 600
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05
 

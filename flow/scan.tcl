@@ -9,17 +9,26 @@ set block [ord::get_db_block]
 # they stay plain flops
 set unscanned {u_tap.state* u_tap.instruction* u_tap.test_mode*}
 
-# Find the scan enable net
+# Find the scan enable port
 set enable_port [$block findBTerm scan_enable]
 require {$enable_port ne "NULL"} "no scan_enable port"
-set enable_net [$enable_port getNet]
-if {$enable_net eq "NULL"} {
-    set enable_net [odb::dbNet_create $block scan_enable]
-    $enable_port connect $enable_net
+set enable_port_net [$enable_port getNet]
+if {$enable_port_net eq "NULL"} {
+    set enable_port_net [odb::dbNet_create $block scan_enable]
+    $enable_port connect $enable_port_net
 }
 
+# Gate the flops' scan enable with test_mode, so that scan_enable does nothing in functional mode
+set test_mode_net [$block findNet "u_tap.test_mode"]
+require {$test_mode_net ne "NULL"} "no net u_tap.test_mode"
+set enable_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_shift_gate]
+set enable_net [odb::dbNet_create $block scan_shift]
+[$enable_gate findITerm A] connect $enable_port_net
+[$enable_gate findITerm B] connect $test_mode_net
+[$enable_gate findITerm X] connect $enable_net
+
 # Swap every other flop for its scan twin, under the same name and on the same nets, with its scan enable
-# on scan_enable. The scan inputs stay open until the chains are stitched after placement.
+# on scan_shift. The scan inputs stay open until the chains are stitched after placement.
 set swapped {}
 set kept {}
 foreach instance [$block getInsts] {

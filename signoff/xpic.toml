@@ -43,8 +43,8 @@ model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 # and two along the south edge, as the power grid script reports them
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 473.95, 1662.54], ["TopMetal1", 1216.15, 1662.54], ["TopMetal1", 1981.54, 1662.54], ["TopMetal1", 745.08, 56.45], ["TopMetal1", 895.08, 56.45]]
-sources.VSS = [["TopMetal1", 1157.58, 1627.37], ["TopMetal1", 1307.58, 1627.37], ["TopMetal1", 1457.58, 1627.37], ["TopMetal1", 821.86, 26.34], ["TopMetal1", 1680.02, 26.34]]
+sources.VDD = [["TopMetal1", 490.56, 1715.46], ["TopMetal1", 1259.33, 1715.46], ["TopMetal1", 2052.12, 1715.46], ["TopMetal1", 770.08, 56.45], ["TopMetal1", 945.08, 56.45]]
+sources.VSS = [["TopMetal1", 1182.58, 1686.13], ["TopMetal1", 1332.58, 1686.13], ["TopMetal1", 1507.58, 1686.13], ["TopMetal1", 850.92, 26.34], ["TopMetal1", 1739.81, 26.34]]
 
 # Runs over 10,000 cells leave out the kit's extra rules, as a release does
 [decks]
