@@ -51,18 +51,6 @@ proc load {load_name unit register value} {
     }
 }
 
-# Find the flop that follows a register's first bit
-# The last shift moves that flop's loaded value out of the register, so a register
-# keeps its loaded value through the last shift only if that flop holds the same.
-proc successor {unit register} {
-    global place name length
-    lassign $place($unit.$register.0) chain position
-    if {$position == $length($chain)} {
-        return ""
-    }
-    return $name($chain.[expr {$position + 1}])
-}
-
 proc random_bits {count} {
     set value 0
     for {set bit 0} {$bit < $count} {incr bit} {
@@ -96,32 +84,12 @@ set checks [open [file join $output_dir checks.txt] w]
 set index 0
 foreach {unit ports} $wrappers {
 
-    # Pick a port whose loads keep BIST_EN steady through the last shift
-    set found 0
-    set enable_follower [successor $unit bist_enable_launch]
-    foreach port $ports {
-        if {![regexp "^$unit\\.$port\(men|wen|ren\)_launch" $enable_follower]} {
-            set chosen $port
-            set found 1
-            break
-        }
-    }
-    if {!$found} {
-        puts "macro_pattern: $unit has no port that keeps BIST_EN steady, follower $enable_follower"
-        exit 1
-    }
-    set port $chosen
+    # Take the first port. The BIST enable pin is held low in test mode, so the value that the last
+    # shift leaves in the BIST enable's launch register reaches no macro.
+    set port [lindex $ports 0]
     set bits $width($unit.${port}read_data)
     set address [expr {16 + int(rand() * 240)}]
     set word [random_bits $bits]
-
-    # Clear a data or address bit that follows the BIST enable
-    if {[regexp "^$unit\\.${port}data_launch\\\[(\\d+)\\\]" $enable_follower -> bit]} {
-        set word [expr {$word & ~(1 << $bit)}]
-    }
-    if {[regexp "^$unit\\.${port}address_launch\\\[(\\d+)\\\]" $enable_follower -> bit]} {
-        set address [expr {$address & ~(1 << $bit)}]
-    }
 
     # Write the word in one capture
     array unset write_bits
