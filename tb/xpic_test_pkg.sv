@@ -1468,7 +1468,9 @@ package xpic_test_pkg;
       jtag.instruction(4'b1000, "SCAN_MODE");
       jtag.shift_dr({248'h0, 8'h6C}, 9, tdo);
       if (tdo[8:0] != {8'h6C, 1'b0}) fail($sformatf("tap: SCAN_MODE register shifted 0x%03h", tdo[8:0]));
+      // The macros' access rules go unjudged too, since the shifted launch registers drive them
       outputs_undefined = 1;
+      xpic_macro_pkg::checks = 0;
       port.scan_enable = 1'b1;
       wait_core(50);
       jtag.hard_reset(2);
