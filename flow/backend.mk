@@ -4,11 +4,11 @@ include tools/backend.mk
 
 BACKEND_TCL := flow/scenes.tcl flow/design.tcl tools/backend.mk $(BACKEND_HOOK)
 CORNERS := slow typ fast
-VIEWS := build/gds/xpic.gds build/final/xpic.lef build/final/xpic.v build/final/xpic.spef \
+VIEWS := build/gds/xpic.gds build/final/xpic.lef build/final/xpic.v build/final/xpic.spef build/final/xpic_chains.txt \
     $(foreach corner,$(CORNERS),build/final/xpic_$(corner).lib) $(foreach mode,$(MODES),build/final/xpic_$(mode).sdc)
 
 .PHONY: cts route eco final gds views backend-checks check-clocks check-hold-buffers check-utilization \
-    backend-bad-cases signoff-slack signoff
+    backend-bad-cases final-netsim signoff-slack signoff-mbist signoff
 
 cts: build/cts/xpic.odb
 route: build/route/xpic.odb
@@ -32,12 +32,25 @@ build/route/xpic.odb: $(STAMPS)/route
 	$(call timed,route,$(call BACKEND_LAYOUT,flow/route.tcl,build/route/route.log),build/route/route.log)
 	@grep -E "GRT-0096|DRT-0199|antenna" build/route/route.log | tail -5 || true
 
-# Repair rounds on the routed layout for the last violations
-$(STAMPS)/eco: build/route/xpic.odb flow/eco.tcl $(BACKEND_TCL) $(SDC) FORCE
+# Repair rounds on the routed layout for the last violations, three at most. Each round is timed with
+# the sign-off's extraction of the layout before it, and the rounds stop once one finds nothing to
+# repair, whose layout is then the ECO's result.
+$(STAMPS)/eco: build/route/xpic.odb flow/eco.tcl signoff/xpic.toml $(BACKEND_TCL) $(SDC) FORCE
 	$(stamp)
 build/eco/xpic.odb: $(STAMPS)/eco
-	@mkdir -p build/eco
-	$(call timed,eco,$(call BACKEND_LAYOUT,flow/eco.tcl,build/eco/eco.log),build/eco/eco.log)
+	@rm -rf build/eco && mkdir -p build/eco
+	@input=route; for round in 1 2 3 4; do \
+	    echo "eco: sign-off extraction of $$input"; \
+	    signoff run signoff/xpic.toml --only parasitics -D layout=$$input --out build/signoff/eco_$$round -j $(THREADS) \
+	        > build/eco/parasitics_$$round.log 2>&1 || { tail -5 build/eco/parasitics_$$round.log; exit 1; }; \
+	    if [ $$round -eq 4 ]; then echo "eco: still missing after three rounds, see build/signoff/eco_4"; break; fi; \
+	    ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=eco/round_$$round SIGNOFF_PARASITICS=build/signoff/eco_$$round/parasitics \
+	        $(call BACKEND_LAYOUT,flow/eco.tcl,build/eco/round_$$round.log) || { tail -30 build/eco/round_$$round.log; exit 1; }; \
+	    grep -E "^ECO round" build/eco/round_$$round.log; \
+	    input=eco/round_$$round; \
+	    if grep -q "^ECO round $$round: met" build/eco/round_$$round.log; then break; fi; \
+	done; \
+	cp build/$$input/xpic.odb build/eco/xpic.odb; echo "eco: result from build/$$input"
 
 # Final layout, netlist, constraints of each mode, abstract and parasitics, then a Liberty view of each
 # corner, each in a session of its own
@@ -54,6 +67,11 @@ $(STAMPS)/liberty: build/final/xpic.odb build/final/xpic.spef flow/final.tcl $(B
 	$(stamp)
 build/final/xpic_%.lib: $(STAMPS)/liberty
 	$(call timed,liberty-$*,CORNER=$* $(call BACKEND_LAYOUT,flow/final.tcl,build/final/liberty_$*.log),build/final/liberty_$*.log)
+
+# Chain description: each chain's flops in shift order with their clock edges, and the lockup latches.
+# No stage after stitching reorders the chains.
+build/final/xpic_chains.txt: build/final/xpic.odb build/stitch/chains.txt
+	cp build/stitch/chains.txt $@
 
 # GDS: the routed DEF merged with the kit's cell and SRAM layouts
 $(STAMPS)/gds: build/final/xpic.def flow/gds.py FORCE
@@ -88,8 +106,19 @@ backend-bad-cases: build/final/xpic.odb build/final/xpic.spef
 	    grep -E "^(CHECK|FAIL)" build/backend_bad/$$broken/check.log; echo "$$check failed on $$broken, as it must"; \
 	done
 
-# Sign-off: timing and limits alone between layouts, and the whole run on the final layout
+# Netlist simulations of the final netlist: scan shift through every chain, control outputs after reset,
+# MBIST through the TAP, and a scan write-then-read through every macro, each also on a netlist broken on
+# purpose
+final-netsim: build/final/xpic.v build/final/xpic_chains.txt
+	$(MAKE) netsim netsim-bad NETSIM_NETLIST=build/final/xpic.v NETSIM_CHAINS=build/final/xpic_chains.txt \
+	    NETSIM_DIR=build/netsim_final
+
+# Sign-off: timing and limits alone between layouts, power and IR drop over the MBIST run, and the whole
+# run on the final layout. The MBIST run is held to the specification's 1.6% for the workload, which is
+# tighter than the 2% allowed during MBIST.
 signoff-slack: build/final/xpic.def
 	signoff run signoff/xpic.toml --only slack,electrical --out build/signoff/slack -j $(THREADS)
-signoff: $(VIEWS) backend-checks
+signoff-mbist: $(VIEWS)
+	signoff run signoff/xpic_mbist.toml --only power,ir --out build/signoff/mbist -j $(THREADS)
+signoff: $(VIEWS) backend-checks backend-bad-cases final-netsim signoff-mbist
 	signoff run signoff/xpic.toml -j $(THREADS)

@@ -33,7 +33,13 @@ puts "Checking $database"
 # grown the scan netlist's cells by 18.3%. Global placement, with a tie cell for every tied pin that
 # detailed placement merges later, stands near 52.5%.
 set core [$block getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set row_bottom [$core yMax]
+set row_top [$core yMin]
+foreach row [$block getRows] {
+    set row_bottom [expr {min($row_bottom, [[$row getBBox] yMin])}]
+    set row_top [expr {max($row_top, [[$row getBBox] yMax])}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [expr {$row_top - $row_bottom}]]}]
 set used 0.0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]

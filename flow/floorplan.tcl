@@ -158,19 +158,23 @@ proc column_width {pairs} {
 set west_width [column_width $west_pairs]
 set east_width [column_width $east_pairs]
 
-# Derive the core: 54% utilization at 1.4:1 of the routed layout sets the height, which the taller
-# column must fit with a row to spare above, between and below its pairs, and the central region takes
-# the rest of the width. The clock tree, the tie cells, the port buffers and repair grow the cell area
-# from the scan netlist's by 18.3% (941,140 um2 after routing, against 795,783 um2), and the outline
-# was frozen with that growth.
+# Derive the core: 54% utilization of the rows at 1.4:1 sets the height, which the taller column must
+# fit with a row to spare above, between and below its pairs, and the central region takes the rest of
+# the width. The power grid's bars take the rows under them and two beside each, 19 rows that hold no
+# cells. The clock tree, the tie cells, the port buffers and repair grow the cell area from the scan
+# netlist's by 16.65% (928,278 um2 at sign-off of the routed layout, against 795,783 um2), and the
+# outline was frozen with that growth.
 set site_width 0.48
 set utilization 0.54
 set aspect 1.4
-set layout_growth 1.183
-set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area / $aspect), max($west_height, $east_height) + ([llength $east_pairs] + 1) * $row_height)}]
+set layout_growth 1.1665
+set bar_rows [expr {int(ceil((24.0 + 2 * $row_height) / $row_height) + ceil((30.0 + 2 * $row_height) / $row_height))}]
+set bar_height [expr {$bar_rows * $row_height}]
+set row_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
+set core_height [expr {($bar_height + sqrt($bar_height * $bar_height + 4.0 * $row_area / $aspect)) / 2.0}]
+set core_height [expr {max($core_height, max($west_height, $east_height) + ([llength $east_pairs] + 1) * $row_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {ceil($row_area / ($core_height - $bar_height) / $site_width) * $site_width}]
 set central_width [expr {$core_width - $west_width - $east_width}]
 puts [format "Columns: west %.2f x %.2f um, east %.2f x %.2f um" $west_width $west_height $east_width $east_height]
 puts [format "Core %.2f x %.2f um (%.2f:1), central region %.2f um wide" \

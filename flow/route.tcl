@@ -61,3 +61,4 @@ detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1 {
 check_antennas
 
 write_db $build/route/xpic.odb
+write_def $build/route/xpic.def

@@ -4,9 +4,13 @@ include = "signoff/xpic.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout to judge: the final one, or the routed one before the ECO, whose extraction the ECO reads
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/xpic.v"
-def = "build/final/xpic.def"
+def = "build/$layout/xpic.def"
 gds = "build/gds/xpic.gds"
 
 # Modes, the functional one first
@@ -43,8 +47,8 @@ model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 # and two along the south edge, as the power grid script reports them
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 490.56, 1715.46], ["TopMetal1", 1259.33, 1715.46], ["TopMetal1", 2052.12, 1715.46], ["TopMetal1", 770.08, 56.45], ["TopMetal1", 945.08, 56.45]]
-sources.VSS = [["TopMetal1", 1182.58, 1686.13], ["TopMetal1", 1332.58, 1686.13], ["TopMetal1", 1507.58, 1686.13], ["TopMetal1", 850.92, 26.34], ["TopMetal1", 1739.81, 26.34]]
+sources.VDD = [["TopMetal1", 498.43, 1749.48], ["TopMetal1", 1279.80, 1749.48], ["TopMetal1", 2085.58, 1749.48], ["TopMetal1", 795.08, 56.45], ["TopMetal1", 945.08, 56.45]]
+sources.VSS = [["TopMetal1", 1207.58, 1718.09], ["TopMetal1", 1357.58, 1718.09], ["TopMetal1", 1532.58, 1718.09], ["TopMetal1", 864.70, 26.34], ["TopMetal1", 1768.15, 26.34]]
 
 # Runs over 10,000 cells leave out the kit's extra rules, as a release does
 [decks]
