@@ -118,10 +118,10 @@ timing: build/dplace/xpic.odb
 	done
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
-picture: build/dplace/xpic.odb
-	DEF=build/dplace/xpic.def IMAGE=build/dplace/xpic.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/picture.tcl > build/dplace/picture.log 2>&1
-	@echo "picture: build/dplace/xpic.png"
+picture: build/final/xpic.def
+	DEF=build/final/xpic.def IMAGE=doc/xpic_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > build/final/picture.log 2>&1
+	@echo "picture: doc/xpic_layout.png"
 
 # Placed-design checks on the stitched layout
 check: build/stitch/xpic.odb

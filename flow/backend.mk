@@ -38,7 +38,7 @@ build/route/xpic.odb: $(STAMPS)/route
 $(STAMPS)/eco: build/route/xpic.odb flow/eco.tcl signoff/xpic.toml $(BACKEND_TCL) $(SDC) FORCE
 	$(stamp)
 build/eco/xpic.odb: $(STAMPS)/eco
-	@rm -rf build/eco && mkdir -p build/eco
+	@rm -rf build/eco build/signoff/eco_* && mkdir -p build/eco
 	@input=route; for round in 1 2 3 4; do \
 	    echo "eco: sign-off extraction of $$input"; \
 	    signoff run signoff/xpic.toml --only parasitics -D layout=$$input --out build/signoff/eco_$$round -j $(THREADS) \

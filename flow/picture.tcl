@@ -4,5 +4,7 @@ source flow/design.tcl
 read_abstracts
 read_def $::env(DEF)
 
-# Show cells, macros and pins, without the supply grid
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# Draw the die 640 pixels wide, with cells, macros, pins and signal wires but without the supply grid
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {double([$die dx]) / [[ord::get_db_tech] getDbUnitsPerMicron] / 640}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

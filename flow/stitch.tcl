@@ -82,16 +82,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $sequence $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # Move a synchronizer's first stage away from the end of the chain
-    set last [expr {[llength $members] - 1}]
-    if {[first_stage [lindex $members $last]]} {
-        for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
+    # Move a synchronizer's first stage away from the end of the chain and from the end of each clock
+    # domain in it, where a lockup latch would follow. A first stage must feed its second stage alone.
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set flop [lindex $members $index]
+        set boundary [expr {$index == [llength $members] - 1
+            || [dict get $domain [lindex $members [expr {$index + 1}]]] ne [dict get $domain $flop]}]
+        if {!$boundary || ![first_stage $flop]} continue
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
             set candidate [lindex $members $other]
-            if {![first_stage $candidate] && [dict get $domain $candidate] eq [dict get $domain [lindex $members $last]]} break
+            if {![first_stage $candidate] && [dict get $domain $candidate] eq [dict get $domain $flop]} break
         }
-        require {$other >= 0} "chain $chain can only end on a synchronizer"
-        set members [lreplace $members $other $other [lindex $members $last]]
-        set members [lreplace $members $last $last $candidate]
+        require {$other >= 0} "chain $chain has only synchronizers before a domain change"
+        set members [lreplace $members $other $other $flop]
+        set members [lreplace $members $index $index $candidate]
     }
     lappend chains $members
 }
