@@ -53,7 +53,9 @@ land on the VDD bar, and the VSS taps along the south edge on the VSS bar.
 The other taps land on strap ends over the forward engine (south) and the
 inverse engine (north), which draw most of the current. The specification
 allows 2% of static drop at 1.25 times the workload power, so the block keeps
-1.6% at the workload power. Your own grid adds its drop to the block's.
+1.6% at the workload power. The sign-off reads 0.43% (5.1 mV) at 117.8 mW
+of the workload and 0.42% over an MBIST run, so most of the budget is left to
+your own grid, whose drop adds to the block's.
 
 Clocks and resets
 -----------------
@@ -67,10 +69,12 @@ Clocks and resets
    * - ``core_clk``
      - 136 MHz
      - insertion delay at most 3.0 ns and skew at most 0.6 ns, so you can
-       balance it with the neighbouring blocks
+       balance it with the neighbouring blocks (1.790 ns and 0.184 ns at the
+       slow corner in the routed layout)
    * - ``fabric_clk``
      - 50 MHz
-     - the AHB clock, insertion and skew as ``core_clk``
+     - the AHB clock, insertion and skew limits as ``core_clk`` (0.462 ns
+       and 0.016 ns)
    * - ``tap_tck``
      - 20 MHz
      - the TAP clock, on the chip's TAP chain
@@ -114,8 +118,10 @@ Scan is entered through the TAP with the private instruction ``SCAN_MODE``
 ``scan_enable``, ``scan_in[15:0]`` and all three clocks at 25 MHz in phase.
 The 16 chains hold 446 or 447 flops each, and the chain description (each
 chain's cells in order, the clock domain changes and the lockup latches) is
-written by the stitch stage to ``build/stitch/chains.txt``. The scan outputs
-are low outside test mode. MBIST is started either by the TAP instruction
+a hand-off view, ``build/final/xpic_chains.txt`` (``make views``). The scan
+outputs are low outside test mode, and ``scan_enable`` does nothing there.
+After a scan shift, assert ``core_rst_n`` and ``fabric_rst_n`` before
+functional use. MBIST is started either by the TAP instruction
 ``MBIST_CTRL`` (0b1001) or over the bus, and its result is read with
 ``MBIST_STATUS`` (0b1010) or over the bus. A run takes 5,126 core cycles from
 the rise of the BIST enables and leaves every macro at zero.

@@ -903,12 +903,21 @@ Power grid
   chip's TopMetal2 feeds each rail at five taps on TopMetal1, three along the
   north edge and two along the south edge. The taps that do not land on their
   net's bar land on strap ends over the two transform engines, which draw
-  most of the current. The flow's own analysis at an estimated 249 mW reads
-  1.55% on VDD and 1.46% on VSS, against the limit of 1.6% at the workload
-  power (2% at 1.25 times it).
+  most of the current. The sign-off's static analysis of the routed layout
+  at these taps reads 0.43% (5.1 mV) at the workload's 117.8 mW and 0.42%
+  over the MBIST run at 115.8 mW, against 1.6% at the workload power (2% at
+  1.25 times it) and 2% during MBIST. The flow's own estimate had read
+  1.55% and 1.46% on an earlier placement, with its own activity.
 
 Clock
   ``core_clk`` enters at the south centre, runs north through the central
-  region, and branches to the six channel mouths and the logic. It reaches
-  44 macro clock pins and about 7,100 flops, within 3.0 ns of insertion delay
-  and 0.6 ns of skew.
+  region, and branches to the seven channel mouths and the logic, each branch
+  with its head buffer at the mouth. It reaches 44 macro clock pins and about
+  7,100 flops, within 3.0 ns of insertion delay and 0.6 ns of skew. The
+  routed layout reads 1.790 ns and 0.184 ns on ``core_clk``, and 0.462 ns and
+  0.016 ns on ``fabric_clk``, at the slow corner.
+
+RTL freeze
+  The RTL is frozen at commit bf3f922, and the outline above with it. From
+  then on an RTL change needs a reason from a report, a review or a failing
+  test.
