@@ -1,0 +1,110 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) in func mode, with ideal clocks before the clock tree, and
+hold after the tree is at the fast corner. Overflow is the global router's
+total. Sign-off rows give the sign-off's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first-synthesis
+     - 836e84c
+     - synthesis
+     - -1.18 (no wires)
+     -
+     -
+     -
+     -
+     - 798,198
+   * - first-placement
+     - f49f83b
+     - detailed placement
+     - +0.392
+     - 0
+     - +0.181
+     - about 5,100 (trial, adjustment 0.05)
+     - not run
+     - 798,198
+   * - power-grid
+     - fb568f9
+     - detailed placement
+     - +0.423
+     - 0
+     -
+     - 32,046 (routing stage's adjustments)
+     - not run
+     -
+   * - first-route
+     - 3633f4e (floorplan of fb568f9)
+     - detailed route, one ECO round
+     - -2.669
+     - -536.7
+     - +0.053 (tree)
+     - 7,788
+     - 2,106 router, DRC failed
+     - not read
+   * - channel-mouths
+     - 85471a5
+     - detailed placement, global route probe
+     - +0.717 (placed), +0.201 (global route)
+     - 0
+     - 
+     - 140
+     - not run
+     - 
+   * - first-signoff run 1
+     - 85471a5
+     - sign-off
+     - met
+     - 0
+     - met
+     - not read
+     - 0
+     - 910,593
+   * - first-signoff run 3
+     - 5b92b64
+     - sign-off
+     - -0.006
+     - -0.006
+     - +0.080
+     - not read
+     - 0
+     - 937,301
+   * - first-signoff run 4
+     - 5b92b64, ECO margin 0.2 ns
+     - sign-off
+     - -0.017
+     - -0.017
+     - +0.082
+     - not read
+     - 0
+     - 928,278
+   * - first-signoff run 5
+     - 1a1f8b7
+     - sign-off
+     - +0.307
+     - 0
+     - +0.082
+     - not read
+     - 0
+     - 938,301
+   * - first-signoff run 6
+     - 246ca47
+     - sign-off, SIGNOFF PASS
+     - +0.244
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 951,506
