@@ -4,7 +4,9 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) in func mode, with ideal clocks before the clock tree, and
 hold after the tree is at the fast corner. Overflow is the global router's
-total. Sign-off rows give the sign-off's own figures.
+total. Sign-off rows give the sign-off's own figures. ``runs/signoff.csv`` is
+generated: ``signoff run signoff/xpic.toml --record`` wrote it in sign-off
+run 6, and every later whole run is held to within 2% of it.
 
 .. list-table::
    :header-rows: 1
