@@ -97,6 +97,14 @@ Run 6, commit 246ca47 (same outline), with ``--record``::
   run over the MBIST run (``make signoff-mbist``, 76,519 to 114,128 ns of
   ``test=mbist``) read 115.8 mW and 0.42% (5.1 mV), against 2%.
 
+A clean clone of commit 46a88e1 then rebuilt everything with ``make
+signoff`` from an empty build folder, with eight threads, in 32 minutes. It
+made the same layout (the ECO's first round again read -0.293 ns and routed
+1,489 nets again), passed its own checks and the final netlist simulations,
+failed each on its broken input, and ended with SIGNOFF PASS, the record
+check holding all 19 figures within 2% of run 6. The lock check was not
+applicable there, because the clone had no locked copy beside it.
+
 .. list-table::
    :header-rows: 1
 

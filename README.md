@@ -67,7 +67,9 @@ on the placed DEF. CI calls it from `.ci/run`.
 | `make ci` | everything that CI runs |
 
 A stage is redone only when the content of its inputs changes. Build
-products go to `build/`, which is never committed. `make picture` redraws the
+products go to `build/`, which is never committed. From an empty build
+folder, `make signoff` took 32 minutes at eight threads and ended with
+SIGNOFF PASS (runs/first-signoff.rst). `make picture` redraws the
 layout picture from the final DEF.
 
 ## Documents
