@@ -103,3 +103,9 @@ max = 4096
 [[goal]]
 figure = "macro_area_um2"
 min = 1284000
+
+# Outline at the specification's 54% utilization: 951,506 um2 of routed cells and 1,284,555 um2 of
+# macros fill 54% of the rows of a 1.4:1 core, with the rows under the power bars and the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 4410000
