@@ -38,6 +38,7 @@
       "tb/xpic_ahb_if.sv",
       "tb/xpic_tap_if.sv",
       "tb/xpic_stream_if.sv",
+      "tb/xpic_regmap_pkg.sv",
       "tb/xpic_bench_pkg.sv",
       "tb/xpic_test_pkg.sv",
       "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
@@ -56,11 +57,11 @@
       "+test=release +seed=5",
       "+test=resets +seed=7",
       "+test=bursts +seed=11",
-      "+test=registers +seed=13",
+      "+test=registers,regmap +seed=13",
       "+test=collide +seed=17",
       "+test=mbist +seed=19",
       "+test=mbist_fault +fault=u_wgt_bank_2:37:5,u_fwd_bank_3:130:17:0",
-      "+test=tap",
+      "+test=tap,trst",
       "+test=arith +seed=23",
       "+test=vectors"
     ]

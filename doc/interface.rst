@@ -190,6 +190,8 @@ write to a read-only field is ignored.
 Register map
 ------------
 
+.. The table is written by model/registers.py from doc/registers.toml.
+
 .. list-table::
    :header-rows: 1
 
@@ -251,6 +253,9 @@ Register map
      - RW
      - 0
      - see below
+
+Bits that no field names read as 0 and ignore writes, and a write-only field
+reads as 0. A write of 1 to an RW1C bit clears it, and a write of 0 leaves it.
 
 Core-domain registers other than the weight window are served at any time
 outside core reset, also during an MBIST run.
@@ -367,6 +372,36 @@ than IEEE 1149.1 describes. ``test_mode`` changes at that edge.
 A TAP reset (``tap_trst_n`` or the Test-Logic-Reset state) sets the
 instruction to ``IDCODE`` and ``test_mode`` to 0. It does not stop an MBIST
 run.
+
+You must hold ``tap_tms`` high while ``tap_trst_n`` rises, as IEEE 1149.1
+recommends. ``tap_tck`` may then be running or stopped at any phase. With
+``tap_tms`` high the next state of Test-Logic-Reset is Test-Logic-Reset and the
+next instruction is ``IDCODE``, so a rising edge of ``tap_tck`` that meets the
+release changes nothing. With ``tap_tms`` low the first rising edge after the
+release moves the controller to Run-Test/Idle, as the standard defines, and an
+edge within the recovery and removal window of the release is not allowed.
+Such an edge can be taken by some of the state flops and not by others, which
+leaves the controller in Update-IR or Capture-IR, and Update-IR loads the
+instruction from the instruction shift register, which has no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tap_tms`` while ``tap_trst_n`` rises
+     - Rising edge of ``tap_tck``
+     - State after the edge
+   * - high
+     - at any phase, or none
+     - Test-Logic-Reset, ``IDCODE`` selected
+   * - low
+     - before the release
+     - Test-Logic-Reset, ``IDCODE`` selected (the edge has no effect)
+   * - low
+     - the first after the release
+     - Run-Test/Idle, ``IDCODE`` selected
+   * - low
+     - within the recovery and removal window of the release
+     - not allowed
 
 While ``test_mode`` is 1, ``scan_enable`` high shifts every scan chain, and
 each shift overwrites every flop except the TAP's state, instruction and

@@ -412,12 +412,18 @@ Each domain has its own reset:
   weight macros (256 cycles, all in parallel), and only then raises
   ``in_ready`` and serves weight accesses. No old sample or weight survives a
   core reset. Frames in flight are lost, and the output stage stops at once
-  (``out_valid`` falls).
+  (``out_valid`` falls). While ``core_rst_n`` is low every macro's ``MEN``
+  and ``BIST_MEN`` pins are low, and from a core reset until the loader takes
+  the first sample of the next burst no forward or inverse bank is selected
+  through its functional ports.
 * ``fabric_rst_n`` is the bus's HRESETn. The fabric releases it synchronously
   to ``fabric_clk``, so the bus slave uses it without a synchronizer and takes
   a transfer in the first cycle after release.
 * ``tap_trst_n`` resets the TAP asynchronously. It returns ``test_mode`` to 0
   and the instruction to ``IDCODE``, and does not stop an MBIST run.
+  ``tap_tms`` must be high while ``tap_trst_n`` rises, as IEEE 1149.1
+  recommends, so that the controller stays in Test-Logic-Reset whichever
+  ``tap_tck`` edge meets the release.
 
 A reset of one domain alone has these effects on the others:
 
@@ -516,7 +522,9 @@ Scan
   domain. Each ``scan_out`` is gated with ``test_mode``, so it is low in
   functional mode. In shift the tester drives all three clock ports at 25
   MHz.
-  At-speed capture pulses ``core_clk`` at 136 MHz.
+  At-speed capture pulses ``core_clk`` at 136 MHz. In ``SCAN_MODE`` a pulse
+  on ``core_rst_n`` clears the core flops at once, with ``core_clk`` running
+  or stopped, and the frames in flight are lost.
 
 MBIST
   The controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
@@ -539,7 +547,9 @@ MBIST
   one cycle, lowers the enables, waits one idle cycle, clears the scheduler
   and raises ``in_ready``. The enables are high for 5,123 cycles, and a run
   takes 5,126 cycles from their rise to its end. A run leaves every macro at zero, so the weights restart at
-  pass-through and the overlap buffer is empty.
+  pass-through and the overlap buffer is empty. Outside a run, and unless a
+  scan shift has loaded the wrappers' registers, every macro's ``BIST_EN``,
+  ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` pins are low.
 
 Reference model
 ---------------

@@ -118,4 +118,4 @@ reason = "HRESETn is released by the fabric synchronously to fabric_clk, as AHB 
 scheme = "other"
 from = ["tap_trst_n"]
 modes = ["func", "mbist"]
-reason = "IEEE 1149.1 releases TRST while TCK is held, so the TAP's flops see no clock edge near the release"
+reason = "TMS is held high while TRST rises, as IEEE 1149.1 recommends, so the TAP controller stays in Test-Logic-Reset whichever TCK edge sees the release; the integration notes make it a requirement on the chip"

@@ -4,6 +4,7 @@ package xpic_bench_pkg;
   timeprecision 1ps;
 
   import xpic_ref_pkg::*;
+  import xpic_regmap_pkg::*;
 
   longint core_cycle = 0;
   int errors = 0;
@@ -12,6 +13,12 @@ package xpic_bench_pkg;
   // released. The stream and bus outputs carry no valid transfers then, so the
   // checkers leave them unjudged.
   bit outputs_undefined = 0;
+
+  // Set by a test to hold core_clk high after its next rising edge
+  bit core_clock_held = 0;
+
+  // Set while the bench's copy of the TAP state may differ from the design's
+  bit tap_state_unknown = 0;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -32,21 +39,8 @@ package xpic_bench_pkg;
     return int'(value ^ 16'h8000) - 32768;
   endfunction
 
-  // Register map
-  localparam bit [15:0] REG_ID = 16'h0000;
-  localparam bit [15:0] REG_STATUS = 16'h0004;
-  localparam bit [15:0] REG_ERRORS = 16'h0008;
-  localparam bit [15:0] REG_IRQ_ENABLE = 16'h000C;
-  localparam bit [15:0] REG_IRQ_STATUS = 16'h0010;
-  localparam bit [15:0] REG_CHAN_CFG = 16'h0020;
-  localparam bit [15:0] REG_MBIST_CTRL = 16'h0040;
-  localparam bit [15:0] REG_MBIST_STATUS = 16'h0044;
-  localparam bit [15:0] REG_MBIST_FAIL = 16'h0080;
-  localparam bit [15:0] WEIGHT_WINDOW = 16'h2000;
-  localparam bit [31:0] ID_VALUE = 32'h5850_4943;
-
   function automatic bit [15:0] weight_address(int channel, int bin, bit vh);
-    return WEIGHT_WINDOW + 16'(8 * (128 * channel + bin)) + (vh ? 16'd4 : 16'd0);
+    return REG_WEIGHT_WINDOW + 16'(8 * (128 * channel + bin)) + (vh ? 16'd4 : 16'd0);
   endfunction
 
   function automatic bit [31:0] weight_word(int re, int im);
@@ -808,7 +802,7 @@ package xpic_bench_pkg;
         release_cycles++;
         if (port.in_ready === 1'b1 && release_cycles < 256)
           fail($sformatf("reset: in_ready rose %0d cycles after core reset, before the 256-cycle clear", release_cycles));
-        if (release_cycles > 4 && ($isunknown(port.in_ready) || $isunknown(port.out_valid)))
+        if (release_cycles > 4 && !outputs_undefined && ($isunknown(port.in_ready) || $isunknown(port.out_valid)))
           fail("reset: in_ready or out_valid unknown after core reset");
         if (release_cycles == 8) xpic_macro_pkg::checks = 1;
       end
@@ -826,11 +820,15 @@ package xpic_bench_pkg;
         mbist_clear_armed = 0;
       end
 
+      // No MBIST run while in_ready is high
+      xpic_macro_pkg::bist_idle = port.core_rst_n && port.in_ready === 1'b1 && !outputs_undefined;
+
       // Input transfer
       if (port.core_rst_n && port.in_valid && port.in_ready === 1'b1) begin
         if (port.in_first) begin
           first_accepted_cycle = core_cycle;
           loads_started++;
+          xpic_macro_pkg::banks_idle = 0;
         end
         score.input_sample(port.in_first, port.in_chan, signed12(port.in_h_i), signed12(port.in_h_q),
                            signed12(port.in_v_i), signed12(port.in_v_q));

@@ -8,15 +8,31 @@ package xpic_macro_pkg;
   int violations = 0;
   string first_violation = "";
 
-  function automatic void report(string path, string message);
-    if (!checks) return;
+  // The bench sets these around a core reset after start-up. reset_held is set while
+  // core_rst_n is low, and banks_idle from then until the first sample of the next burst is
+  // taken. Both are judged whatever checks says, because checks is off around a reset.
+  bit reset_held = 0;
+  bit banks_idle = 0;
+
+  // Set by the bench while in_ready is high outside core reset, so that no MBIST run can be
+  // in progress
+  bit bist_idle = 0;
+
+  function automatic void violation(string path, string message);
     violations++;
     if (violations <= 10) $display("ERROR %s: %s at %0t", path, message, $realtime);
     if (first_violation == "") first_violation = {path, ": ", message};
   endfunction
 
+  function automatic void report(string path, string message);
+    if (checks) violation(path, message);
+  endfunction
+
   // Macro instances in MBIST index order
   localparam int MACROS = 14;
+
+  // Functional writes of each macro
+  longint writes[MACROS];
 
   function automatic string macro_name(int index);
     string names[MACROS];
@@ -40,6 +56,22 @@ package xpic_macro_pkg;
 
   function automatic bit two_port(int index);
     return (index >= 2 && index <= 5) || index >= 10;
+  endfunction
+
+  // Forward and inverse banks, which only a frame uses
+  function automatic bit bank(int index);
+    return two_port(index);
+  endfunction
+
+  // Judge one port's enables at a rising clock edge. An unknown enable counts as high.
+  function automatic void check_enables(string path, int index, string port, logic men, logic bist_en,
+                                        logic bist_men, logic bist_wen, logic bist_ren);
+    if (reset_held && (men !== 1'b0 || bist_men !== 1'b0))
+      violation(path, $sformatf("port %s selected while core_rst_n is low", port));
+    if (banks_idle && bank(index) && bist_en !== 1'b1 && men !== 1'b0)
+      violation(path, $sformatf("port %s selected after a core reset, before the first burst", port));
+    if (bist_idle && (bist_en !== 1'b0 || bist_men !== 1'b0 || bist_wen !== 1'b0 || bist_ren !== 1'b0))
+      report(path, $sformatf("port %s BIST enables not all low outside an MBIST run", port));
   endfunction
 
   // Fault kinds

@@ -22,6 +22,7 @@ module xpic_tb;
     forever begin
       core_clk = 1'b1;
       #(core_high);
+      while (core_clock_held) #1;
       core_clk = 1'b0;
       #(core_low);
     end
@@ -161,6 +162,26 @@ module xpic_tb;
     end
   end
 
+  // Hold every macro still through each core reset after start-up, and the banks until the next
+  // burst. The flags rise a little after the reset, so that a clock edge at the same instant, at
+  // which the macro may still act, goes unjudged.
+  bit core_started = 0;
+
+  always @(negedge stream_port_if.core_rst_n) begin
+    if (core_started) begin
+      #0.2;
+      if (!stream_port_if.core_rst_n) begin
+        xpic_macro_pkg::reset_held = 1;
+        xpic_macro_pkg::banks_idle = 1;
+      end
+    end
+  end
+
+  always @(posedge stream_port_if.core_rst_n) begin
+    xpic_macro_pkg::reset_held = 0;
+    core_started = 1;
+  end
+
   // TAP state as the port sees it
   typedef enum int {
     TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
@@ -190,12 +211,14 @@ module xpic_tb;
     endcase
   endfunction
 
-  // Check that TDO is 0 outside the shift states
+  // Check that TDO is 0 outside the shift states. A test that releases TRST on a TCK edge
+  // with TMS low sets tap_state_unknown, because the design and this copy may then take
+  // that edge differently.
   always @(posedge tap_tck or negedge tap_port.trst_n) begin
     if (!tap_port.trst_n) begin
       tap_state <= TEST_LOGIC_RESET;
     end else begin
-      if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_port.tdo !== 1'b0)
+      if (!tap_state_unknown && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_port.tdo !== 1'b0)
         fail($sformatf("tap: TDO is %b in state %s", tap_port.tdo, tap_state.name()));
       tap_state <= tap_next(tap_state, tap_port.tms);
     end

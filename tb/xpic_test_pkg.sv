@@ -4,6 +4,7 @@ package xpic_test_pkg;
   timeprecision 1ps;
 
   import xpic_ref_pkg::*;
+  import xpic_regmap_pkg::*;
   import xpic_bench_pkg::*;
 
   class test_runs;
@@ -13,6 +14,7 @@ package xpic_test_pkg;
     scoreboard score;
     stream_port stream;
     longint watchdog_cycles = 400000;
+    longint test_start_cycle = 0;
     bit producer_on = 0;
     channel_source producer_sources[8];
 
@@ -587,8 +589,9 @@ package xpic_test_pkg;
           bus.single(item);
         end
         begin
+          // Assert it in the low phase of core_clk, once the macro enables of the next edge are launched
           wait_fabric(2);
-          #3.3;
+          @(negedge port.core_clk);
           assert_core_reset();
         end
       join
@@ -654,7 +657,7 @@ package xpic_test_pkg;
       item = make_transfer(0, REG_ID);
       list = '{item};
       bus.run_now(list);
-      if (item.error || item.read_data != ID_VALUE)
+      if (item.error || item.read_data != REG_ID_RESET)
         fail($sformatf("resets: ID read in the first cycle after fabric reset gave 0x%08h %s", item.read_data, item.error ? "ERROR" : "OKAY"));
       bus.read(REG_CHAN_CFG + 16'd8, data, error);
       if (error || (data[3:0] != 4'd2 && data[3:0] != 4'd5) || data[8])
@@ -694,7 +697,7 @@ package xpic_test_pkg;
           if (tdo[31:0] != 32'h1000_0001) fail($sformatf("resets: IDCODE after TAP reset is 0x%08h", tdo[31:0]));
         end
         begin
-          bus.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "resets: ID read right after TAP reset");
+          bus.expect_read(REG_ID, 32'hFFFF_FFFF, REG_ID_RESET, "resets: ID read right after TAP reset");
         end
       join
       wait_core(8000);
@@ -824,7 +827,7 @@ package xpic_test_pkg;
       start_up();
 
       note("registers: reset values");
-      bus.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "registers: ID");
+      bus.expect_read(REG_ID, 32'hFFFF_FFFF, REG_ID_RESET, "registers: ID");
       bus.expect_read(REG_STATUS, 32'h3, 32'h1, "registers: STATUS");
       bus.expect_read(REG_ERRORS, 32'h3, 32'h0, "registers: ERRORS");
       bus.expect_read(REG_IRQ_ENABLE, 32'h3, 32'h0, "registers: IRQ_ENABLE");
@@ -849,7 +852,7 @@ package xpic_test_pkg;
       for (int c = 0; c < 8; c++)
         bus.expect_read(REG_CHAN_CFG + 16'(4 * c), 32'h10F, {23'h0, 1'(c % 2), 4'h0, 4'((c * 5 + 3) % 16)}, $sformatf("registers: CHAN_CFG[%0d]", c));
       bus.expect_write(REG_ID, 32'h0, 0, "registers: ID write");
-      bus.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "registers: ID after write");
+      bus.expect_read(REG_ID, 32'hFFFF_FFFF, REG_ID_RESET, "registers: ID after write");
       bus.expect_write(REG_STATUS, 32'h0, 0, "registers: STATUS write");
       bus.expect_read(REG_STATUS, 32'h3, 32'h1, "registers: STATUS after write");
       bus.expect_write(REG_MBIST_FAIL + 16'd8, 32'hFFFF_FFFF, 0, "registers: MBIST_FAIL write");
@@ -927,7 +930,7 @@ package xpic_test_pkg;
         if (list[c].error || list[c].read_data[8:0] != ((c < 4) ? 9'(c + 6) : 9'h4))
           fail($sformatf("registers: burst read of CHAN_CFG[%0d] gave 0x%08h", c, list[c].read_data));
       end
-      if (list[8].read_data != ID_VALUE) fail("registers: ID read after a burst");
+      if (list[8].read_data != REG_ID_RESET) fail("registers: ID read after a burst");
       for (int c = 0; c < 4; c++) begin
         config_event change;
         change = new();
@@ -1500,7 +1503,7 @@ package xpic_test_pkg;
       note("tap: core reset in SCAN_MODE with scan_enable low");
       jtag.instruction(4'b1000, "SCAN_MODE");
       wait_fabric(4);
-      bus.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "tap: ID in SCAN_MODE");
+      bus.expect_read(REG_ID, 32'hFFFF_FFFF, REG_ID_RESET, "tap: ID in SCAN_MODE");
       assert_core_reset();
       wait_fabric(4);
       bus.read(REG_ID, data, error);
@@ -1511,7 +1514,8 @@ package xpic_test_pkg;
       if (!error) fail("tap: ID read during core reset after leaving SCAN_MODE got OKAY");
       release_core_reset();
       wait_ready("tap: after the core reset in SCAN_MODE");
-      bus.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "tap: ID after the core reset in SCAN_MODE");
+      bus.expect_read(REG_ID, 32'hFFFF_FFFF, REG_ID_RESET, "tap: ID after the core reset in SCAN_MODE");
+      scan_mode_reset_pulse(source);
 
       note("tap: MBIST_CTRL and MBIST_STATUS");
       tap_mbist_start(0);
@@ -1534,6 +1538,257 @@ package xpic_test_pkg;
       for (int c = 0; c < 8; c++) stream.queue_burst(c, source);
       wait_drain("tap");
       check_errors("tap");
+    endtask
+
+    // Functional writes to the forward banks so far
+    function longint forward_writes();
+      forward_writes = 0;
+      for (int m = 2; m <= 5; m++) forward_writes += xpic_macro_pkg::writes[m];
+    endfunction
+
+    // In SCAN_MODE core_rst_n reaches the core flops directly, so a pulse clears them even
+    // with core_clk stopped. Pulse it while the forward engine writes a frame, with the clock
+    // held high, and let the macro models check that no bank is selected afterwards.
+    task scan_mode_reset_pulse(channel_source source);
+      longint blocks_before, writes_before;
+      note("tap: core reset pulse with core_clk stopped in SCAN_MODE, during a forward transform");
+      blocks_before = score.block_count;
+      stream.queue_burst(5, source);
+      while (score.block_count == blocks_before) @(posedge port.core_clk);
+      jtag.instruction(4'b1000, "SCAN_MODE");
+      wait_core(100);
+      writes_before = forward_writes();
+      wait_core(4);
+      if (forward_writes() - writes_before < 4)
+        fail($sformatf("tap: %0d forward bank writes in the 4 cycles before the pulse, the transform is not running",
+                       forward_writes() - writes_before));
+
+      // Stop the clock high, pulse the reset, start the clock again
+      @(posedge port.core_clk);
+      core_clock_held = 1;
+      #10.0;
+      port.core_rst_n = 1'b0;
+      #10.0;
+      port.core_rst_n = 1'b1;
+      #10.0;
+      writes_before = forward_writes();
+      core_clock_held = 0;
+      wait_core(300);
+      if (forward_writes() != writes_before)
+        fail($sformatf("tap: %0d forward bank writes after the reset pulse", forward_writes() - writes_before));
+
+      // Leave SCAN_MODE and reset as for functional use
+      jtag.logic_reset();
+      assert_core_reset();
+      wait_core(20);
+      release_core_reset();
+      wait_ready("tap: after the reset pulse in SCAN_MODE");
+    endtask
+
+    // Release TRST at an offset in ns from a TCK rising edge, with TMS held at a level
+    // through that edge, and tell from the port whether the edge left Test-Logic-Reset.
+    // From Test-Logic-Reset, TMS 1, 0 and a DR scan shift out IDCODE. From Run-Test/Idle
+    // the same TMS sequence passes Pause-DR instead, and TDO stays 0.
+    task trst_release(real offset, bit tms, output bit stayed, output bit [31:0] idcode);
+      bit [255:0] tdo;
+
+      // Select BYPASS, so that only the reset can select IDCODE again
+      jtag.instruction(4'b1111, "BYPASS");
+
+      // Assert TRST in Run-Test/Idle, then set TMS, which the bench copies after the next falling edge
+      @(negedge port.tap_tck);
+      #7.1;
+      jtag.port.trst_n = 1'b0;
+      jtag.port.tms = tms;
+      repeat (2) @(posedge port.tap_tck);
+      if (!tms && offset > -0.05 && offset < 0.05) tap_state_unknown = 1;
+      #(50.0 + offset);
+      jtag.port.trst_n = 1'b1;
+
+      // Probe the state after the edge, then read IDCODE from Run-Test/Idle
+      jtag.move(1'b1);
+      jtag.move(1'b0);
+      jtag.shift_dr('0, 32, tdo);
+      stayed = tdo[31:0] == 32'h1000_0001;
+      if (!stayed && tdo[31:0] != 32'h0)
+        fail($sformatf("trst: probe after a release at %.1f ns shifted 0x%08h, neither IDCODE nor 0", offset, tdo[31:0]));
+      tap_state_unknown = 0;
+      jtag.shift_dr('0, 32, tdo);
+      idcode = tdo[31:0];
+    endtask
+
+    // TRST released at every phase of TCK, with TMS high and with TMS low
+    task test_trst();
+      real offsets[11] = '{-20.0, -12.5, -5.0, -1.0, -0.1, 0.0, 0.1, 1.0, 5.0, 12.5, 20.0};
+      bit stayed;
+      bit [31:0] idcode;
+      int taken;
+      watchdog_cycles = 40000;
+      start_up();
+
+      // With TMS high the controller stays in Test-Logic-Reset at any phase
+      note("trst: releases with TMS high");
+      foreach (offsets[i]) begin
+        trst_release(offsets[i], 1'b1, stayed, idcode);
+        if (!stayed) fail($sformatf("trst: TMS high, release at %.1f ns from the edge left Test-Logic-Reset", offsets[i]));
+        if (idcode != 32'h1000_0001) fail($sformatf("trst: TMS high, release at %.1f ns, IDCODE read 0x%08h", offsets[i], idcode));
+      end
+      note($sformatf("trst: %0d releases with TMS high stayed in Test-Logic-Reset with IDCODE", $size(offsets)));
+
+      // With TMS low the first edge after the release moves to Run-Test/Idle. An edge at the
+      // release itself may or may not be taken.
+      note("trst: releases with TMS low");
+      taken = 0;
+      foreach (offsets[i]) begin
+        trst_release(offsets[i], 1'b0, stayed, idcode);
+        if (idcode != 32'h1000_0001) fail($sformatf("trst: TMS low, release at %.1f ns, IDCODE read 0x%08h", offsets[i], idcode));
+        if (offsets[i] < -0.05 && stayed)
+          fail($sformatf("trst: TMS low, release %.1f ns before the edge, the edge did not move to Run-Test/Idle", -offsets[i]));
+        else if (offsets[i] > 0.05 && !stayed)
+          fail($sformatf("trst: TMS low, release %.1f ns after the edge, the edge during reset moved the state", offsets[i]));
+        else if (offsets[i] > -0.05 && offsets[i] < 0.05)
+          note($sformatf("trst: TMS low, release on the edge, the edge was %s", stayed ? "not taken" : "taken to Run-Test/Idle"));
+        if (!stayed) taken++;
+      end
+      note($sformatf("trst: %0d of %0d releases with TMS low moved to Run-Test/Idle at the edge, IDCODE selected after each",
+                     taken, $size(offsets)));
+    endtask
+
+    // Register map checks, driven by the generated map
+
+    // Read that a write of data over a register that held a value should leave
+    function bit [31:0] after_write(register_t register, bit [31:0] held, bit [31:0] data);
+      return (held & register.read_only) | (data & register.read_write) |
+             (held & ~data & register.write_one_clear);
+    endfunction
+
+    // Elements of a register to write: all of a short array, ends and a sample of a long one
+    function void pick_elements(register_t register, output int elements[$]);
+      elements.delete();
+      if (register.count <= 16) begin
+        for (int i = 0; i < register.count; i++) elements.push_back(i);
+      end else begin
+        elements = '{0, 1, int'(register.count) - 2, int'(register.count) - 1};
+        repeat (12) elements.push_back($urandom_range(2, register.count - 3));
+      end
+    endfunction
+
+    task regmap_write(int index, int element, bit [31:0] data, string step);
+      register_t register;
+      bit [15:0] address;
+      bit [31:0] held, result;
+      bit error;
+      register = MAP[index];
+      address = register.offset + 16'(STRIDE * element);
+      bus.read(address, held, error);
+      if (error) fail($sformatf("regmap: %s read of %s[%0d] got ERROR", step, register_name(index), element));
+      bus.write(address, data, error);
+      if (error) fail($sformatf("regmap: %s write of 0x%08h to %s[%0d] got ERROR", step, data, register_name(index), element));
+      bus.read(address, result, error);
+      if (error || result != after_write(register, held, data))
+        fail($sformatf("regmap: %s, %s[%0d] held 0x%08h, write of 0x%08h left 0x%08h, expected 0x%08h", step,
+                       register_name(index), element, held, data, result, after_write(register, held, data)));
+    endtask
+
+    // Every register's reset value and access type against the map
+    task test_regmap();
+      int elements[$];
+      bit [31:0] data;
+      bit error;
+      int words, w1c_bits;
+      mbist_state_t state;
+      longint run_cycles;
+      channel_source source;
+      watchdog_cycles = 120000;
+      start_up();
+
+      // STATUS while the macros are being cleared, from the fifth bus edge after a core reset
+      note("regmap: reset values");
+      assert_core_reset();
+      wait_core(20);
+      @(posedge port.fabric_clk);
+      release_core_reset();
+      wait_fabric(5);
+      bus.read(REG_STATUS, data, error);
+      if (error)
+        fail("regmap: STATUS read during the clear after core reset got ERROR");
+      else if (data != REG_STATUS_RESET)
+        fail($sformatf("regmap: STATUS during the clear after core reset read 0x%08h, expected 0x%08h", data,
+                       REG_STATUS_RESET));
+      if (stream.release_cycles >= 256) fail("regmap: the STATUS read came after the clear");
+      wait_ready("regmap");
+
+      // Every word once the clear has ended
+      words = 0;
+      for (int index = 0; index < REGISTERS; index++) begin
+        for (int element = 0; element < MAP[index].count; element++) begin
+          bus.read(MAP[index].offset + 16'(STRIDE * element), data, error);
+          words++;
+          if (error)
+            fail($sformatf("regmap: %s[%0d] read after reset got ERROR", register_name(index), element));
+          else if (data != MAP[index].cleared)
+            fail($sformatf("regmap: %s[%0d] read 0x%08h after reset, expected 0x%08h", register_name(index), element,
+                           data, MAP[index].cleared));
+        end
+      end
+      note($sformatf("regmap: %0d words of %0d registers read their reset values", words, REGISTERS));
+
+      // All ones, all zeros and the reset value, with the datapath idle. A write-only bit
+      // starts an MBIST run, so those registers take zeros here and ones below.
+      note("regmap: write patterns");
+      for (int index = 0; index < REGISTERS; index++) begin
+        pick_elements(MAP[index], elements);
+        foreach (elements[e]) begin
+          if (MAP[index].write_only == 0) regmap_write(index, elements[e], 32'hFFFF_FFFF, "all ones");
+          regmap_write(index, elements[e], 32'h0, "all zeros");
+          if (MAP[index].read_write != 0) regmap_write(index, elements[e], MAP[index].reset, "reset value");
+        end
+      end
+      wait_fabric(40);
+      mbist_read(state);
+      if (state.busy || state.done) fail("regmap: a write of zeros started an MBIST run");
+
+      // Set every write-one-to-clear bit: short and stray bursts, then a run started twice
+      note("regmap: write-one-to-clear bits");
+      source = new();
+      source.noise_h = 600.0;
+      source.noise_v = 600.0;
+      stream.queue_burst(2, source, 20);
+      stream.queue_burst(2, source);
+      stream.queue_burst(4, source, 2, 0, null, 0);
+      wait_drain("regmap");
+      for (int index = 0; index < REGISTERS; index++) begin
+        if (MAP[index].write_only == 0) continue;
+        pick_elements(MAP[index], elements);
+        foreach (elements[e]) begin
+          bus.expect_write(MAP[index].offset + 16'(STRIDE * elements[e]), MAP[index].write_only, 0, "regmap: start");
+          bus.expect_write(MAP[index].offset + 16'(STRIDE * elements[e]), MAP[index].write_only, 0, "regmap: start");
+        end
+      end
+      mbist_follow("regmap: run", 0, run_cycles, state);
+
+      // Each bit holds a write of 0 and clears alone on a write of 1
+      w1c_bits = 0;
+      for (int index = 0; index < REGISTERS; index++) begin
+        if (MAP[index].write_one_clear == 0) continue;
+        pick_elements(MAP[index], elements);
+        foreach (elements[e]) begin
+          bus.read(MAP[index].offset + 16'(STRIDE * elements[e]), data, error);
+          if (error || (data & MAP[index].write_one_clear) != MAP[index].write_one_clear)
+            fail($sformatf("regmap: %s[%0d] read 0x%08h, the test set only some of bits 0x%08h", register_name(index),
+                           elements[e], data, MAP[index].write_one_clear));
+          for (int b = 0; b < 32; b++) begin
+            if (!MAP[index].write_one_clear[b]) continue;
+            regmap_write(index, elements[e], 32'h0, $sformatf("zeros over bit %0d", b));
+            regmap_write(index, elements[e], 32'h1 << b, $sformatf("one to clear bit %0d", b));
+            w1c_bits++;
+          end
+        end
+      end
+      score.expect_short = 0;
+      score.expect_long = 0;
+      note($sformatf("regmap: %0d write-one-to-clear bits set and cleared", w1c_bits));
+      check_errors("regmap");
     endtask
 
     // Arithmetic limits and convergence
@@ -1902,27 +2157,43 @@ package xpic_test_pkg;
     task watchdog();
       forever begin
         @(posedge port.core_clk);
-        if (core_cycle > watchdog_cycles) begin
+        if (core_cycle - test_start_cycle > watchdog_cycles) begin
           fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
           finish_run();
         end
       end
     endtask
 
-    // Pick and run the test
+    // Pick the tests, a comma-separated list, and run them in turn
     task start();
-      string test;
-      int seed;
-      test = "workload";
+      string list, tests[$];
+      int seed, first;
+      list = "workload";
       seed = 1;
-      void'($value$plusargs("test=%s", test));
+      void'($value$plusargs("test=%s", list));
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
-      note($sformatf("run: test %s, seed %0d", test, seed));
+      first = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          tests.push_back(list.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      note($sformatf("run: test %s, seed %0d", list, seed));
       fork
         stream.run();
         watchdog();
       join_none
+      foreach (tests[i]) begin
+        if (tests.size() > 1) note($sformatf("run: %s", tests[i]));
+        test_start_cycle = core_cycle;
+        run_test(tests[i]);
+      end
+      finish_run();
+    endtask
+
+    task run_test(string test);
       case (test)
         "workload": test_workload();
         "traffic": test_traffic();
@@ -1936,9 +2207,10 @@ package xpic_test_pkg;
         "tap": test_tap();
         "arith": test_arith();
         "vectors": test_vectors();
+        "trst": test_trst();
+        "regmap": test_regmap();
         default: fail($sformatf("run: unknown test %s", test));
       endcase
-      finish_run();
     endtask
   endclass
 

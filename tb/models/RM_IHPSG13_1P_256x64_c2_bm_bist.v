@@ -77,7 +77,15 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   // Functional port
   always @(posedge A_CLK) begin
-    if (!A_BIST_EN) access(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+    if (!A_BIST_EN) begin
+      access(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+      if (A_MEN && A_WEN && index >= 0) xpic_macro_pkg::writes[index]++;
+    end
+  end
+
+  // Judge the enables at every edge
+  always @(posedge A_CLK) begin
+    xpic_macro_pkg::check_enables($sformatf("%m"), index, "A", A_MEN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
   end
 
   // BIST port

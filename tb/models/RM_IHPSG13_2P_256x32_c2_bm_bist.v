@@ -109,9 +109,16 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   endtask
 
-  // Port A functional and BIST clocks
+  // Port A functional and BIST clocks, and its enables at every edge
   always @(posedge A_CLK) begin
-    if (!A_BIST_EN) access_a(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+    if (!A_BIST_EN) begin
+      access_a(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+      if (A_MEN && A_WEN && index >= 0) xpic_macro_pkg::writes[index]++;
+    end
+  end
+
+  always @(posedge A_CLK) begin
+    xpic_macro_pkg::check_enables($sformatf("%m"), index, "A", A_MEN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
   end
 
   always @(posedge A_BIST_CLK) begin
@@ -155,9 +162,16 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   endtask
 
-  // Port B functional and BIST clocks
+  // Port B functional and BIST clocks, and its enables at every edge
   always @(posedge B_CLK) begin
-    if (!B_BIST_EN) access_b(B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+    if (!B_BIST_EN) begin
+      access_b(B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+      if (B_MEN && B_WEN && index >= 0) xpic_macro_pkg::writes[index]++;
+    end
+  end
+
+  always @(posedge B_CLK) begin
+    xpic_macro_pkg::check_enables($sformatf("%m"), index, "B", B_MEN, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN);
   end
 
   always @(posedge B_BIST_CLK) begin
