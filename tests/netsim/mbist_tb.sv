@@ -220,6 +220,10 @@ module mbist_tb;
     // Reset every domain
     $display("mbist: resetting the three domains, macros start from random contents");
     repeat (20) @(posedge core_clk);
+`ifdef TIMED_NETLIST
+    // Count timing checks from the reset release, since the netlist settles from X before it
+    $display("mbist: timing checks count from %0.3f ns", $realtime);
+`endif
     core_rst_n = 1'b1;
     @(posedge fabric_clk);
     #1.0;

@@ -159,6 +159,10 @@ module scan_shift_tb;
     // Reset every domain
     $display("scan: resetting the three domains");
     repeat (8) @(negedge core_clk);
+`ifdef TIMED_NETLIST
+    // Count timing checks from the reset release, since the netlist settles from X before it
+    $display("scan: timing checks count from %0.3f ns", $realtime);
+`endif
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     tap.release_reset();
