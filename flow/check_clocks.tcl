@@ -2,7 +2,7 @@
 
 source flow/design.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/final/xpic.odb"}]
-set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "build/final/xpic.spef"}]
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "build/final/xpic_slow.spef"}]
 set insertion_limit 3.0
 set skew_limit 0.6
 set macro_clock_pins 44

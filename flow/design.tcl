@@ -28,20 +28,53 @@ proc read_libraries {} {
         read_liberty [kit_view lib ${macro}_slow_1p08V_125C.lib]
     }
 }
-# Open a stage's checkpoint with its libraries, the functional constraints and the wire values
-proc open_stage {stage} {
-    global platform
-    read_libraries
-    read_db build/$stage/xpic.odb
-    read_sdc constraints/func.sdc
-    source $platform/setRC.tcl
-}
 
 # Stop the run when a check fails
 proc require {condition message} {
     if {![uplevel 1 [list expr $condition]]} {
         error "check failed: $message"
     }
+}
+
+# Extraction rules of the kit, which are nominal. The kit's minimum and maximum rule sets for Magic hold
+# about 12% less and more capacitance, so each corner's extracted capacitance is scaled by as much, as the
+# sign-off does.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Set the wire values of every scene. The cuts take the resistance of the kit's technology LEF
+# (libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef) in kohm, which the database keeps for the extraction,
+# because the platform's setRC.tcl gives a tenth of it. The values per um are fitted to the kit's
+# extraction of the routed layout, as the run record Extraction against the sign-off's shows. Every scene
+# takes the slow corner's, because values that differ by scene made the router's estimate fall back to
+# gcell centers, which gave short nets twice their capacitance.
+proc set_wire_values {} {
+    global capacitance_scale
+    foreach {layer resistance} {Cont 0.022 Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022} {
+        set_layer_rc -via $layer -resistance $resistance
+    }
+    set via [[ord::get_db_tech] findLayer Via1]
+    require {abs([$via getResistance] - 20.0) < 1e-6} "Via1 has [$via getResistance] ohm, so the Liberty's units were not read"
+    set scale [dict get $capacitance_scale slow]
+    foreach {layer resistance capacitance} {
+        Metal1 0.6875e-3 0.169e-3
+        Metal2 0.44e-3 0.169e-3
+        Metal3 0.44e-3 0.162e-3
+        Metal4 0.44e-3 0.149e-3
+        Metal5 0.44e-3 0.159e-3
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$scale * $capacitance}]
+    }
+    set_wire_rc -signal -resistance 1.5e-3 -capacitance [expr {$scale * 0.26e-3}]
+    set_wire_rc -clock -resistance 2.6e-3 -capacitance [expr {$scale * 0.145e-3}]
+}
+
+# Open a stage's checkpoint with its libraries, the functional constraints and the wire values
+proc open_stage {stage} {
+    read_libraries
+    read_db build/$stage/xpic.odb
+    read_sdc constraints/func.sdc
+    set_wire_values
 }
 
 # List the cells of the block, to tell later the ones that a step adds

@@ -20,7 +20,7 @@ if {[info exists ::env(CORNER)]} {
     }
     read_db $final/xpic.odb
     read_sdc constraints/func.sdc
-    read_spef $final/xpic.spef
+    read_spef [expr {$::env(CORNER) eq "typ" ? "$final/xpic.spef" : "$final/xpic_$::env(CORNER).spef"}]
 
     # Drop the driving cell of the inputs, which the model would count into every arc of the port
     set_drive 0 [all_inputs]
@@ -44,7 +44,7 @@ foreach mode $modes {
 # Write the abstract for the chip's floorplan
 write_abstract_lef -bloat_occupied_layers $final/xpic.lef
 
-# Extract the parasitics. A layout that still has opens or shorts keeps its parasitics too, so that the
-# views of the best routed database can be handed on, and the sign-off's routing check judges the faults.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $final/xpic.spef
+# Extract the parasitics, nominal and for each corner. A layout that still has opens or shorts keeps its
+# parasitics too, so that the views of the best routed database can be handed on, and the sign-off's
+# routing check judges the faults.
+extract_corners $final/xpic.spef -allow_connection_faults

@@ -6,7 +6,7 @@ set stage $::env(STAGE)
 read_libraries
 read_db build/$stage/xpic.odb
 read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
+set_wire_values
 estimate_parasitics -placement
 
 # Summarize, then list the ten worst endpoints and their paths

@@ -62,3 +62,8 @@ check_antennas
 
 write_db $build/route/xpic.odb
 write_def $build/route/xpic.def
+
+# Time the routed layout on the flow's extraction
+extract_corners $build/route/xpic.spef -allow_connection_faults
+read_corners_parasitics $build/route/xpic.spef $modes
+report_scenes "Detailed route, extracted"

@@ -40,15 +40,41 @@ proc define_scenes {mode_list} {
             define_scene ${mode}_$corner -mode $mode -liberty $libraries
         }
     }
+    set_wire_values
+}
+
+# Extract the routed layout with the kit's rules. Write the nominal parasitics, and a copy for each
+# corner beside them with its capacitance unit scaled.
+proc extract_corners {spef args} {
+    global extraction_rules capacitance_scale
+    extract_parasitics -ext_model_file $extraction_rules {*}$args
+    write_spef $spef
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    require {[string first "*C_UNIT 1 PF" $text] >= 0} "$spef has no capacitance unit of 1 PF"
+    foreach corner {slow fast} {
+        set channel [open [file rootname $spef]_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF"]
+        close $channel
+    }
+}
+
+# Read each corner's parasitics into the scenes of the given modes
+proc read_corners_parasitics {spef mode_list} {
+    foreach mode $mode_list {
+        foreach corner {slow fast} {
+            read_spef -corner ${mode}_$corner [file rootname $spef]_$corner.spef
+        }
+    }
 }
 
 # Open a stage's checkpoint at both corners with the given modes and the wire values
 proc open_scenes {stage mode_list} {
-    global build platform
+    global build
     read_corners
     read_db $build/$stage/xpic.odb
     define_scenes $mode_list
-    source $platform/setRC.tcl
 }
 
 # Print setup and hold of every scene: worst slack and total negative slack in ns
