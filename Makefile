@@ -10,13 +10,14 @@ FLOW_SDC := constraints/func.sdc constraints/electrical.sdc constraints/ports.sd
 STAMPS := build/stamps
 MODES := func shift capture mbist
 
-.PHONY: all synth floorplan pdn scan place stitch dplace timing picture early check check-bad-case equivalence ci-flow ci ci-function ci-model ci-early FORCE
+.PHONY: all synth floorplan pdn scan place stitch dplace timing picture picture-units early check check-bad-case equivalence ci-flow ci ci-function ci-model ci-early FORCE
 
 all: dplace
 
 include tools/tools.mk
 include tools/netsim.mk
 include flow/backend.mk
+include tools/sdfsim.mk
 
 synth: build/synth/xpic.v
 floorplan: build/floorplan/xpic.odb
@@ -40,6 +41,7 @@ ci-function:
 
 ci-model:
 	python3 model/check_model.py
+	python3 model/registers.py
 
 ci-early: early
 	signoff run signoff/xpic.toml --early build/early/xpic.def -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -104,7 +106,7 @@ build/stitch/xpic.odb: $(STAMPS)/stitch
 	$(call timed,stitch,$(call LAYOUT,flow/stitch.tcl,build/stitch/stitch.log),build/stitch/stitch.log)
 
 # Detailed placement
-$(STAMPS)/dplace: build/stitch/xpic.odb flow/dplace.tcl flow/design.tcl $(SDC) FORCE
+$(STAMPS)/dplace: build/stitch/xpic.odb flow/dplace.tcl flow/spares.tcl flow/design.tcl $(SDC) FORCE
 	$(stamp)
 build/dplace/xpic.odb: $(STAMPS)/dplace
 	@mkdir -p build/dplace
@@ -122,6 +124,11 @@ picture: build/final/xpic.def
 	DEF=build/final/xpic.def IMAGE=doc/xpic_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > build/final/picture.log 2>&1
 	@echo "picture: doc/xpic_layout.png"
+
+# Picture of the placed cells coloured by unit, drawn by KLayout from the DEF
+picture-units: build/final/xpic.def
+	DEF=build/final/xpic.def IMAGE=doc/xpic_units.png $${PYTHON_EXE:-python3} flow/picture_units.py > build/final/picture_units.log 2>&1
+	@echo "picture-units: doc/xpic_units.png"
 
 # Placed-design checks on the stitched layout
 check: build/stitch/xpic.odb

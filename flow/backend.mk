@@ -4,10 +4,18 @@ include tools/backend.mk
 
 BACKEND_TCL := flow/scenes.tcl flow/design.tcl tools/backend.mk $(BACKEND_HOOK)
 CORNERS := slow typ fast
-VIEWS := build/gds/xpic.gds build/final/xpic.lef build/final/xpic.v build/final/xpic.spef build/final/xpic_chains.txt \
+VIEWS := build/gds/xpic.gds build/final/xpic.lef build/final/xpic.v build/final/xpic.spef build/final/xpic_slow.spef \
+    build/final/xpic_fast.spef build/final/xpic_chains.txt \
+    build/final/xpic_spares.txt \
     $(foreach corner,$(CORNERS),build/final/xpic_$(corner).lib) $(foreach mode,$(MODES),build/final/xpic_$(mode).sdc)
 
-.PHONY: cts route eco final gds views backend-checks check-clocks check-hold-buffers check-utilization \
+# Hand-off set, kept in the repository under handoff/, and the large views that it keeps as checksums
+HANDOFF := xpic.lef $(foreach corner,$(CORNERS),xpic_$(corner).lib) $(foreach mode,$(MODES),xpic_$(mode).sdc) \
+    xpic_chains.txt xpic_spares.txt
+HANDOFF_LARGE := build/gds/xpic.gds build/final/xpic.v build/final/xpic_slow.spef build/final/xpic.spef build/final/xpic_fast.spef
+HANDOFF_BUILT := $(addprefix build/handoff/,$(HANDOFF)) build/handoff/checksums.sha256
+
+.PHONY: cts route eco final gds views handoff correlate-extraction backend-checks check-clocks check-hold-buffers check-utilization \
     backend-bad-cases final-netsim signoff-slack signoff-mbist signoff
 
 cts: build/cts/xpic.odb
@@ -15,7 +23,7 @@ route: build/route/xpic.odb
 eco: build/eco/xpic.odb
 final: build/final/xpic.odb
 gds: build/gds/xpic.gds
-views: $(VIEWS)
+views: $(VIEWS) $(HANDOFF_BUILT)
 
 # Clock tree and timing repair
 $(STAMPS)/cts: build/dplace/xpic.odb flow/cts.tcl $(BACKEND_TCL) $(SDC) FORCE
@@ -59,11 +67,12 @@ $(STAMPS)/final: build/eco/xpic.odb flow/final.tcl $(BACKEND_TCL) $(SDC) FORCE
 build/final/xpic.odb: $(STAMPS)/final
 	@mkdir -p build/final
 	$(call timed,final,$(call BACKEND_LAYOUT,flow/final.tcl,build/final/final.log),build/final/final.log)
-build/final/xpic.def build/final/xpic.v build/final/xpic.spef build/final/xpic.lef: build/final/xpic.odb
+build/final/xpic.def build/final/xpic.v build/final/xpic.lef \
+    build/final/xpic.spef build/final/xpic_slow.spef build/final/xpic_fast.spef: build/final/xpic.odb
 	@test -s $@
 $(foreach mode,$(MODES),build/final/xpic_$(mode).sdc): build/final/xpic.odb
 	@test -s $@
-$(STAMPS)/liberty: build/final/xpic.odb build/final/xpic.spef flow/final.tcl $(BACKEND_TCL) $(SDC) FORCE
+$(STAMPS)/liberty: build/final/xpic.odb build/final/xpic.spef build/final/xpic_slow.spef build/final/xpic_fast.spef flow/final.tcl $(BACKEND_TCL) $(SDC) FORCE
 	$(stamp)
 build/final/xpic_%.lib: $(STAMPS)/liberty
 	$(call timed,liberty-$*,CORNER=$* $(call BACKEND_LAYOUT,flow/final.tcl,build/final/liberty_$*.log),build/final/liberty_$*.log)
@@ -73,12 +82,38 @@ build/final/xpic_%.lib: $(STAMPS)/liberty
 build/final/xpic_chains.txt: build/final/xpic.odb build/stitch/chains.txt
 	cp build/stitch/chains.txt $@
 
+# Spare cells with their locations. They are fixed at detailed placement, so no later stage moves them.
+build/final/xpic_spares.txt: build/final/xpic.odb
+	cp build/dplace/spares.txt $@
+
 # GDS: the routed DEF merged with the kit's cell and SRAM layouts
 $(STAMPS)/gds: build/final/xpic.def flow/gds.py FORCE
 	$(stamp)
 build/gds/xpic.gds: $(STAMPS)/gds
 	@mkdir -p build/gds
 	$(call timed,gds,$${PYTHON_EXE:-python3} flow/gds.py build/final/xpic.def $@ > build/gds/gds.log 2>&1,build/gds/gds.log)
+
+# Hand-off set: the views that the repository keeps under handoff/, each with the project's header in
+# place of the writer's stamp, and the checksums of the large views that it does not keep. The
+# sign-off compares handoff/ with build/handoff/; `make handoff` copies a new set into handoff/.
+build/handoff/%: build/final/% flow/handoff.py
+	@mkdir -p build/handoff
+	@python3 flow/handoff.py $< $@
+build/handoff/checksums.sha256: $(HANDOFF_LARGE) flow/handoff.py
+	@mkdir -p build/handoff
+	@python3 flow/handoff.py --checksums $@ $(HANDOFF_LARGE)
+handoff: $(HANDOFF_BUILT)
+	@mkdir -p handoff && cp $(HANDOFF_BUILT) handoff/
+	@echo "handoff: copied $(words $(HANDOFF_BUILT)) views into handoff/"
+
+# Setup slack of the worst endpoints in func at slow, the flow's extraction of the final layout against
+# the sign-off's
+correlate-extraction: build/final/xpic.def build/final/xpic_slow.spef
+	@mkdir -p build/checks
+	@signoff run signoff/xpic.toml --only parasitics --out build/signoff/correlate -j $(THREADS) \
+	    > build/checks/correlate_parasitics.log 2>&1 || { tail -5 build/checks/correlate_parasitics.log; exit 1; }
+	@SIGNOFF_PARASITICS=build/signoff/correlate/parasitics $(call BACKEND_LAYOUT,flow/correlate.tcl,build/checks/correlate.log); \
+	    status=$$?; grep -E "^(CHECK|Worst|Difference|PASS|FAIL)" build/checks/correlate.log; exit $$status
 
 # Own checks on the final layout
 backend-checks: check-clocks check-hold-buffers check-utilization
@@ -120,5 +155,5 @@ signoff-slack: build/final/xpic.def
 	signoff run signoff/xpic.toml --only slack,electrical --out build/signoff/slack -j $(THREADS)
 signoff-mbist: $(VIEWS)
 	signoff run signoff/xpic_mbist.toml --only power,ir --out build/signoff/mbist -j $(THREADS)
-signoff: $(VIEWS) backend-checks backend-bad-cases final-netsim signoff-mbist
+signoff: views backend-checks backend-bad-cases final-netsim sdf-sim sdf-sim-bad signoff-mbist
 	signoff run signoff/xpic.toml -j $(THREADS)

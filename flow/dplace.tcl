@@ -3,7 +3,7 @@
 source flow/design.tcl
 read_libraries
 read_db build/stitch/xpic.odb
-source $platform/setRC.tcl
+set_wire_values
 
 # Time all four modes at the slow corner, one scene each, so that repair serves every mode
 set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -66,8 +66,16 @@ estimate_parasitics -placement
 repair_design -max_wire_length 600
 adopt_cells $known_cells
 
-# Legalize, repair setup with ideal clocks, and legalize again
+# Add the spare clusters, which later stages leave where they are
+source flow/spares.tcl
+set spares [place_spares]
+foreach instance $spares {
+    dict set known_cells $instance 1
+}
+
+# Legalize, fix the spares, repair setup with ideal clocks, and legalize again
 detailed_placement
+place_spares_fixed $spares build/dplace/spares.txt
 estimate_parasitics -placement
 repair_timing -setup
 adopt_cells $known_cells
@@ -82,6 +90,7 @@ foreach scene [sta::scenes] {
         [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
 }
 report_design_area
+report_spare_reach
 
 # Drop the channel fences now that every cell is legal. The clock tree and the later repairs add cells
 # that join no group, and the legalizer would move them out of the channels that they serve. The

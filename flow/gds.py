@@ -55,5 +55,8 @@ print(f"gds: top cell {top.name}, {pins} pin shapes, {labels} pin labels")
 if pins == 0 or labels == 0:
     sys.exit("gds: the top cell has no pin shapes or no labels")
 
-layout.write(gds_file)
+# Write no timestamps, so that the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")
