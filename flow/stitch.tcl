@@ -30,7 +30,7 @@ foreach instance [$block getInsts] {
 puts "Scan flops: [llength $flops]"
 
 # Find the first stages of synchronizers: flops that take their data from a flop of another clock, or from
-# a constant, as a reset synchronizer does. No chain may end on one.
+# a constant, as a reset synchronizer does, through buffers and inverters. No chain may end on one.
 proc first_stage {instance} {
     set net [[$instance findITerm D] getNet]
     while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
@@ -40,7 +40,7 @@ proc first_stage {instance} {
         if {[dict exists $::domain $source]} {
             return [expr {[lindex [dict get $::domain $source] 0] ne [lindex [dict get $::domain $instance] 0]}]
         }
-        if {![regexp {^sg13g2_(buf|dlygate)} $master]} { return 0 }
+        if {![regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} { return 0 }
         set net [[$source findITerm A] getNet]
     }
     return 0
