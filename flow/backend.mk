@@ -16,6 +16,7 @@ HANDOFF_LARGE := build/gds/xpic.gds build/final/xpic.v build/final/xpic_slow.spe
 HANDOFF_BUILT := $(addprefix build/handoff/,$(HANDOFF)) build/handoff/checksums.sha256
 
 .PHONY: cts route eco final gds views handoff correlate-extraction backend-checks check-clocks check-hold-buffers check-utilization \
+    check-scan-enable \
     backend-bad-cases final-netsim signoff-slack signoff-mbist signoff
 
 cts: build/cts/xpic.odb
@@ -116,7 +117,7 @@ correlate-extraction: build/final/xpic.def build/final/xpic_slow.spef
 	    status=$$?; grep -E "^(CHECK|Worst|Difference|PASS|FAIL)" build/checks/correlate.log; exit $$status
 
 # Own checks on the final layout
-backend-checks: check-clocks check-hold-buffers check-utilization
+backend-checks: check-clocks check-hold-buffers check-utilization check-scan-enable
 check-clocks: build/final/xpic.odb build/final/xpic.spef
 	@mkdir -p build/checks
 	@$(call BACKEND_LAYOUT,flow/check_clocks.tcl,build/checks/clocks.log); status=$$?; \
@@ -125,6 +126,10 @@ check-hold-buffers: build/final/xpic.odb
 	@mkdir -p build/checks
 	@$(call BACKEND_LAYOUT,flow/check_hold_buffers.tcl,build/checks/hold_buffers.log); status=$$?; \
 	    grep -E "^(CHECK|PASS|FAIL|Hold)" build/checks/hold_buffers.log; exit $$status
+check-scan-enable: build/final/xpic.odb build/final/xpic_slow.spef
+	@mkdir -p build/checks
+	@$(call BACKEND_LAYOUT,flow/check_scan_enable.tcl,build/checks/scan_enable.log); status=$$?; \
+	    grep -E "^(CHECK|PASS|FAIL|Scan)" build/checks/scan_enable.log; exit $$status
 check-utilization: build/final/xpic.odb
 	@mkdir -p build/checks
 	@$(call BACKEND_LAYOUT,flow/check_utilization.tcl,build/checks/utilization.log); status=$$?; \
@@ -132,7 +137,7 @@ check-utilization: build/final/xpic.odb
 
 # Show that each own check fails on a layout broken on purpose
 backend-bad-cases: build/final/xpic.odb build/final/xpic.spef
-	@for case in late_clock_branch:check_clocks extra_hold_buffers:check_hold_buffers missing_macros:check_utilization; do \
+	@for case in late_clock_branch:check_clocks extra_hold_buffers:check_hold_buffers missing_macros:check_utilization slow_scan_enable:check_scan_enable; do \
 	    broken=$${case%%:*}; check=$${case##*:}; mkdir -p build/backend_bad/$$broken; \
 	    BAD=build/backend_bad/$$broken $(call BACKEND_LAYOUT,tests/cases/$$broken.tcl,build/backend_bad/$$broken/break.log) || exit 1; \
 	    if DATABASE=build/backend_bad/$$broken/xpic.odb $(call BACKEND_LAYOUT,flow/$$check.tcl,build/backend_bad/$$broken/check.log); then \

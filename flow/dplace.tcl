@@ -5,12 +5,13 @@ read_libraries
 read_db build/stitch/xpic.odb
 set_wire_values
 
-# Time all four modes at the slow corner, one scene each, so that repair serves every mode
+# Time all four modes at the slow corner, one scene each, so that repair serves every mode, and the scan
+# enable's arrival, which no mode times
 set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macro_masters {
     lappend libraries [kit_view lib ${macro}_slow_1p08V_125C.lib]
 }
-foreach mode {func shift capture mbist} {
+foreach mode {func shift capture mbist scan_enable} {
     read_sdc -mode $mode constraints/$mode.sdc
     define_scene $mode -mode $mode -liberty $libraries
 }

@@ -37,7 +37,7 @@ write_def $final/xpic.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $final/xpic.v
 
 # Write each mode's constraints as they apply to the layout
-foreach mode $modes {
+foreach mode $signoff_modes {
     write_sdc -mode $mode $final/xpic_$mode.sdc
 }
 

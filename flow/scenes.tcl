@@ -5,7 +5,9 @@ if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set modes {func shift capture mbist}
+# The sign-off's four modes, and the scan enable's arrival, which repair times in a mode of its own
+set signoff_modes {func shift capture mbist}
+set modes [list {*}$signoff_modes scan_enable]
 
 # Cell and SRAM views of each corner. The SRAMs have no -40 C view, so their -55 C one stands in.
 set corner_views {
@@ -103,7 +105,7 @@ proc add_sram_hold_margin {} {
     global modes
     set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
     foreach mode $modes {
-        if {[sta::find_scene ${mode}_slow] eq "NULL"} continue
+        if {$mode eq "scan_enable" || [sta::find_scene ${mode}_slow] eq "NULL"} continue
         set_mode $mode
         set_clock_uncertainty -hold 0.1 $pins
     }
