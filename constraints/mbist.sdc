@@ -12,8 +12,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Mode
 # Hold test_mode at 0, as an MBIST run needs no scan set-up.
 set_case_analysis 0 [get_pins u_tap.test_mode*/Q]
-# Hold the BIST enables at 1, as they are for the whole run, so the macros are timed through their BIST ports.
-set_case_analysis 1 [get_pins {u_mbist.bist_enable*/Q u_*.bist_enable_launch*/Q}]
+# Hold the wrappers' BIST enables at 1, as they are for the whole run, so the macros are timed through
+# their BIST ports. The controller's own enable stays free, so that its half-cycle paths to the wrappers'
+# falling-edge launch flops, which carry the start and end of a run, are timed.
+set_case_analysis 1 [get_pins {u_*.bist_enable_launch*/Q}]
 
 # Electrical
 source constraints/electrical.sdc
