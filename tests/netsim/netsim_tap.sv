@@ -26,9 +26,17 @@ module netsim_tap (
     step(tms_value, 1'b0, ignored);
   endtask
 
-  // Release TRST and settle in Run-Test/Idle
+  // Release TRST midway through TCK's low phase, as a tester does at its own cycle's start, and settle in
+  // Run-Test/Idle. TMS is high from the start. A release at a TCK edge would break the recovery or removal
+  // time of the TAP's flops; the RTL bench covers a release at any phase with TMS high.
   task automatic release_reset();
+    realtime fall, low;
     @(negedge tck);
+    fall = $realtime;
+    @(posedge tck);
+    low = $realtime - fall;
+    @(negedge tck);
+    #(low / 2.0);
     trst_n <= 1'b1;
     repeat (5) move(1'b1);
     move(1'b0);
