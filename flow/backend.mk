@@ -100,6 +100,9 @@ build/gds/xpic.gds: $(STAMPS)/gds
 build/handoff/%: build/final/% flow/handoff.py
 	@mkdir -p build/handoff
 	@python3 flow/handoff.py $< $@
+build/handoff/xpic_chains.txt: build/final/xpic_chains.txt flow/test_setup.txt flow/handoff.py
+	@mkdir -p build/handoff
+	@python3 flow/handoff.py $< $@ flow/test_setup.txt
 build/handoff/checksums.sha256: $(HANDOFF_LARGE) flow/handoff.py
 	@mkdir -p build/handoff
 	@python3 flow/handoff.py --checksums $@ $(HANDOFF_LARGE)

@@ -31,7 +31,7 @@ def supply_pins_without_vias(lines):
     return kept
 
 
-def copy_view(source, target):
+def copy_view(source, target, preamble=None):
     """Write the view with the project's header in place of the writer's own stamp."""
     suffix = source[source.rfind("."):]
     if suffix not in COMMENTS:
@@ -51,6 +51,10 @@ def copy_view(source, target):
         sys.exit(f"handoff: {source} is empty")
     with open(target, "w") as view:
         view.write(f"{opening}{HEADER}{closing}\n")
+        if preamble:
+            with open(preamble) as notes:
+                for line in notes:
+                    view.write(f"{opening}{line.rstrip()}{closing}".rstrip() + "\n")
         view.writelines(kept)
     print(f"handoff: {target}, {len(kept)} lines")
 
@@ -79,7 +83,7 @@ def checksums(target, files):
 if __name__ == "__main__":
     if len(sys.argv) > 3 and sys.argv[1] == "--checksums":
         checksums(sys.argv[2], sys.argv[3:])
-    elif len(sys.argv) == 3:
-        copy_view(sys.argv[1], sys.argv[2])
+    elif len(sys.argv) in (3, 4):
+        copy_view(*sys.argv[1:])
     else:
-        sys.exit("usage: handoff.py SOURCE TARGET | --checksums TARGET FILE...")
+        sys.exit("usage: handoff.py SOURCE TARGET [PREAMBLE] | --checksums TARGET FILE...")

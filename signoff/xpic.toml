@@ -119,3 +119,24 @@ scheme = "other"
 from = ["tap_trst_n"]
 modes = ["func", "mbist"]
 reason = "TMS is held high while TRST rises, as IEEE 1149.1 recommends, so the TAP controller stays in Test-Logic-Reset whichever TCK edge sees the release; the integration notes make it a requirement on the chip"
+
+# Hand-off set: the committed views equal the ones that make views has just built
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.txt"
+built = "build/handoff/*.txt"
+
+[[rebuilt]]
+committed = "handoff/checksums.sha256"
+built = "build/handoff/checksums.sha256"
