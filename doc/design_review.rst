@@ -5,7 +5,10 @@ The block's plan was reviewed against the requirements before design work.
 Each finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Findings DR-01
 to DR-10 come from the first review of the plan. Findings R2-1 to R2-4 come
-from a second reading of the plan, in which nothing was run.
+from a second reading of the plan, in which nothing was run. Findings R3-1 to
+R3-6 come from a reading of the signed-off layout and its records after the
+first full pass, and R3-7 to R3-9 from the sign-off runs and timed netlist
+simulations that followed (run record Closure).
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +148,85 @@ from a second reading of the plan, in which nothing was run.
      - Testbench run ``resets``: a fabric reset at each of 16 phases of a
        weight write, with every cut write found whole or not performed and
        its neighbours unchanged (8 of 16 landed).
+   * - R3-1
+     - medium
+     - The layout had no spare cells, so any logic fix after mask making
+       would have needed new base layers.
+     - 61 clusters of spare gates and a scan flop, 732 cells, fixed at
+       detailed placement, listed with their locations in the hand-off set
+       (specification, Floorplan, Spare cells).
+     - Detailed placement's reach report (every placed cell within 183 um of
+       a cluster), and the whole sign-off of the layout with the spares
+       (sign-off run 8).
+   * - R3-2
+     - medium
+     - The flow's timing read up to 0.66 ns more setup slack than the
+       sign-off, because its vias had a tenth of the kit's resistance and it
+       read one nominal extraction at every corner, so every repair before
+       the ECO aimed at wrong figures.
+     - The kit's cut resistance, extraction scaled per corner as the sign-off
+       scales it, and wire estimates fitted to that extraction, at every
+       stage (run record Extraction against the sign-off's).
+     - ``make correlate-extraction``: the 200 worst endpoints in func at slow
+       within 0.05 ns of the sign-off (worst +0.037 ns in sign-off run 8's
+       layout).
+   * - R3-3
+     - medium
+     - Two mutants survived: an inverted ``BIST_MEN`` launch of one weight
+       bank, and the forward engine's write enable without reset. No test
+       looked at the macro pins outside a run or during a core reset.
+     - The SRAM models check that no BIST enable reaches a macro outside an
+       MBIST run, and that no macro is enabled during a core reset or
+       selected after one before the first burst. The design was not changed.
+     - Testbench runs ``bursts`` and ``tap,trst``, mutation check 30 of 30 and
+       20 of 20.
+   * - R3-4
+     - low
+     - The crossing entry for ``tap_trst_n`` relied on TRST being released
+       while TCK is held, which IEEE 1149.1 does not require.
+     - ``tap_tms`` must be high while ``tap_trst_n`` rises, stated in the
+       interface specification and the integration notes, and the crossing
+       reason restated.
+     - Testbench run ``trst``: releases at 11 phases around a ``tap_tck``
+       edge with ``tap_tms`` high stay in Test-Logic-Reset with ``IDCODE``,
+       and with ``tap_tms`` low behave as the interface specification states.
+   * - R3-5
+     - low
+     - The integration notes and the specification still gave the outline
+       and pin positions of an earlier run, and said that no view had been
+       handed off.
+     - Every figure now names the run that made it, and the hand-off set is
+       kept in the repository.
+     - Sign-off run 8 and the record check of the release run.
+   * - R3-6
+     - low
+     - The layout picture showed the routing only, so the floorplan could not
+       be read against the data flow.
+     - A second picture of the placed cells coloured by unit, spares
+       included.
+     - ``make picture-units`` on the layout of sign-off run 8.
+   * - R3-7
+     - high
+     - A chain could end a clock domain on a synchronizer's first stage fed
+       through an inverter, since the stitcher followed only buffers and
+       delay cells back from a flop's data input (sign-off run 7, crossings).
+     - The stitcher follows inverters too.
+     - Sign-off run 8, crossings.
+   * - R3-8
+     - high
+     - No stage timed the scan enable's tree, since every mode holds
+       ``scan_enable`` or ``test_mode`` constant: it reached the last scan
+       flops 31.4 ns after the port, and the timed shift simulation lost the
+       first bit of six chains at slow.
+     - Repair times the tree in a flow-only mode to 8.0 ns from the port, and
+       the chain description states the tester's timing of ``scan_enable``.
+     - ``make check-scan-enable`` (4.6 ns on the final layout, and a failure
+       on a copy made late on purpose), ``make sdf-sim``.
+   * - R3-9
+     - medium
+     - The mbist mode held the MBIST controller's enable constant, so the
+       half-cycle path into the wrappers' falling-edge launch flops was not
+       timed; the timed MBIST simulation at slow found it 76 ps short.
+     - Case analysis holds only the wrappers' launch flops.
+     - Sign-off run 8, slack in mbist at slow (+0.387 ns), and ``make
+       sdf-sim``.

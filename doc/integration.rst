@@ -9,8 +9,9 @@ function and floorplan are in the block specification.
 Outline and pins
 ----------------
 
-The die is 2422.56 x 1738.80 um and the core 2402.40 x 1716.12 um, with
-about 10 um for pins on every side. Signals use Metal1 to Metal5 and the
+The die is 2461.92 x 1772.82 um (4,364,540 um2) and the core 2441.76 x
+1750.14 um, with 10.08 um for pins on the west and east sides and 11.34 um on
+the north and south sides. Signals use Metal1 to Metal5 and the
 block's supply grid uses Metal5 and TopMetal1, so your routing over the block
 can use TopMetal2 only.
 
@@ -36,7 +37,7 @@ can use TopMetal2 only.
        ``ahb_hreadyout``, ``ahb_irq``, ``ahb_hwdata[31:0]``,
        ``ahb_haddr[15:0]``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_hburst``,
        ``ahb_hprot``, ``ahb_hwrite``, ``ahb_hsel``, ``ahb_hready``,
-       ``fabric_rst_n``, ``fabric_clk``, ``core_clk`` (at x = 1170.24 um,
+       ``fabric_rst_n``, ``fabric_clk``, ``core_clk`` (at x = 1189.92 um,
        the centre of the central region), ``core_rst_n``, ``tap_tck``,
        ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``,
        ``scan_enable``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
@@ -53,8 +54,9 @@ land on the VDD bar, and the VSS taps along the south edge on the VSS bar.
 The other taps land on strap ends over the forward engine (south) and the
 inverse engine (north), which draw most of the current. The specification
 allows 2% of static drop at 1.25 times the workload power, so the block keeps
-1.6% at the workload power. The sign-off reads 0.43% (5.1 mV) at 117.8 mW
-of the workload and 0.42% over an MBIST run, so most of the budget is left to
+1.6% at the workload power. The sign-off reads 0.41% (4.90 mV) at 116.8 mW
+of the workload and 0.41% (4.87 mV) at 115.3 mW over an MBIST run (sign-off
+run 8 and its MBIST power run), so most of the budget is left to
 your own grid, whose drop adds to the block's.
 
 Clocks and resets
@@ -69,18 +71,22 @@ Clocks and resets
    * - ``core_clk``
      - 136 MHz
      - insertion delay at most 3.0 ns and skew at most 0.6 ns, so you can
-       balance it with the neighbouring blocks (1.790 ns and 0.184 ns at the
-       slow corner in the routed layout)
+       balance it with the neighbouring blocks (1.909 ns and 0.306 ns at the
+       slow corner in the routed layout of sign-off run 8)
    * - ``fabric_clk``
      - 50 MHz
-     - the AHB clock, insertion and skew limits as ``core_clk`` (0.462 ns
-       and 0.016 ns)
+     - the AHB clock, insertion and skew limits as ``core_clk`` (0.468 ns
+       and 0.017 ns)
    * - ``tap_tck``
      - 20 MHz
      - the TAP clock, on the chip's TAP chain
 
 The three clocks are asynchronous to each other. ``core_rst_n`` and
-``tap_trst_n`` may be asserted at any time. ``fabric_rst_n`` must be released
+``tap_trst_n`` may be asserted at any time. Hold ``tap_tms`` high while
+``tap_trst_n`` rises, as IEEE 1149.1 recommends. ``tap_tck`` may then run or
+stop at any phase. With ``tap_tms`` low, a rising edge of ``tap_tck`` within
+the recovery and removal window of the release can leave the TAP with any
+instruction, ``SCAN_MODE`` included. ``fabric_rst_n`` must be released
 synchronously to ``fabric_clk``, as AHB requires, because the bus slave takes
 a transfer in the first cycle after release.
 
@@ -113,23 +119,100 @@ the block's constraints.
 Test
 ----
 
-Scan is entered through the TAP with the private instruction ``SCAN_MODE``
-(0b1000), after which the tester holds the TAP in Run-Test/Idle and drives
-``scan_enable``, ``scan_in[15:0]`` and all three clocks at 25 MHz in phase.
-The 16 chains hold 446 or 447 flops each, and the chain description (each
-chain's cells in order, the clock domain changes and the lockup latches) is
-a hand-off view, ``build/final/xpic_chains.txt`` (``make views``). The scan
-outputs are low outside test mode, and ``scan_enable`` does nothing there.
-After a scan shift, assert ``core_rst_n`` and ``fabric_rst_n`` before
-functional use. MBIST is started either by the TAP instruction
-``MBIST_CTRL`` (0b1001) or over the bus, and its result is read with
-``MBIST_STATUS`` (0b1010) or over the bus. A run takes 5,126 core cycles from
-the rise of the BIST enables and leaves every macro at zero.
+The block delivers scan and MBIST for production test. No pattern set and no
+fault coverage figure were produced for it, because no pattern generator was
+available. The chain description in the hand-off set is the pattern
+generator's input, and the netlist simulations show that the chains shift and
+that a pattern can write and read every macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - What the block delivers
+   * - Scan chains
+     - 16 chains of 446 or 447 flops between ``scan_in[15:0]`` and
+       ``scan_out[15:0]``, every flop but the TAP's state, instruction and
+       ``test_mode`` registers, with lockup latches at the three clock
+       changes. The falling-edge flops come first in each chain.
+   * - Shift
+     - Entered through the TAP with ``SCAN_MODE`` (0b1000). The TAP then
+       stays in Run-Test/Idle, ``scan_enable`` is high, all three resets are
+       held high, and all three clocks pulse together at 25 MHz.
+       ``scan_enable`` changes with ``scan_in`` at a tester cycle's start;
+       the block's constraints bound its tree to 8.0 ns at the slow corner
+       (4.6 ns in the routed layout), ahead of the clock pulse at 10 ns.
+   * - Capture
+     - ``scan_enable`` low and the resets held high. ``core_clk`` may pulse at
+       136 MHz. The macros are read and written through their functional
+       ports, so a pattern can write a word in one capture and read it in a
+       later one.
+   * - MBIST
+     - March C- on all 14 macros in 5,126 core cycles, with a fail flag and the
+       first failing address and port of each macro. Started by the TAP
+       instruction ``MBIST_CTRL`` (0b1001) or over the bus, and read with
+       ``MBIST_STATUS`` (0b1010) or over the bus. A run leaves every macro at
+       zero.
+   * - Not delivered
+     - A pattern set, a fault coverage figure, a test of the spare cells,
+       which lie on no chain, and a test of the TAP's own state and
+       instruction registers beyond the TAP instructions.
+
+The chain description begins with the set-up that a pattern generator needs:
+the TAP sequence that enters ``SCAN_MODE``, the states of ``scan_enable``, the
+resets and the clocks in shift and in capture, and the tester cycle used in
+the shift simulation. The scan outputs are low outside test mode, and
+``scan_enable`` does nothing there. After a scan shift, pulse ``tap_trst_n``
+(with ``tap_tms`` high), ``core_rst_n`` and ``fabric_rst_n`` before functional
+use.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout. GDS, LEF, Liberty (one
-file per corner), netlist, SPEF and one SDC per mode come from the back end
-stages, which have not yet produced a routed layout, so no view has been
-handed off.
+``make views`` builds every view from a clean checkout, and the repository
+keeps those that are small enough under ``handoff/``. Each begins with a line
+that says it was generated. The sign-off compares each kept view with the one
+just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract (LEF), every layer from Metal1 to TopMetal1 blocked, the
+       supply pins as their TopMetal1 shapes without the grid's vias
+     - ``handoff/xpic.lef``
+   * - Timing at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C), each written in a session of its own
+     - ``handoff/xpic_slow.lib``, ``xpic_typ.lib``, ``xpic_fast.lib``
+   * - Constraints of each mode
+     - ``handoff/xpic_func.sdc``, ``xpic_shift.sdc``, ``xpic_capture.sdc``,
+       ``xpic_mbist.sdc``
+   * - Chain description with the test set-up
+     - ``handoff/xpic_chains.txt``
+   * - Spare cells with their masters and locations
+     - ``handoff/xpic_spares.txt``
+   * - Register map
+     - ``doc/registers.toml``, from which the interface specification's table
+       and the testbench's register package are checked
+   * - SHA-256 of the GDS, the final netlist and the parasitics of each corner
+     - ``handoff/checksums.sha256``
+
+The GDS, the netlist and the parasitics are not kept in the repository. They
+are build products, and ``make views`` writes them to ``build/gds/xpic.gds``,
+``build/final/xpic.v`` and ``build/final/xpic_slow.spef``, ``xpic.spef`` and
+``xpic_fast.spef``. The GDS carries no timestamps, so a rebuild gives the
+same file, and its checksum and those of the netlist and parasitics (each
+SPEF without its date line) must equal the kept ones.
+
+The constraints of each mode are the block's own, written as they apply to
+the layout. Three kinds of lines stand for the chip and are yours to replace:
+
+* ``set_driving_cell`` and ``set_load`` give every port an ``sg13g2_buf_4``
+  driver and 20 fF of load. Use your own drivers and wires.
+* ``set_input_delay`` and ``set_output_delay`` carry the port budgets of the
+  table above, counted from the mean arrival of the clock at the block's
+  registers through ``-reference_pin`` on one register of that arrival. Once
+  your clock tree is built, count them from your own latency to the block's
+  clock port.
+* The clock definitions and uncertainties are the block's. Take your own.

@@ -873,13 +873,20 @@ The floorplan script prints the count.
      - 251
 
 The core width is the two columns plus the central region, and the central
-region follows from 54% utilization of the routed layout at about 1.4:1. The
-clock tree, the tie cells, the port buffers and repair grow the cell area from
-the scan netlist's 795,783 um2 by 18.3% (941,140 um2 after routing), and with
-1,284,555 um2 of macros that gives a core of 2402.40 x 1716.12 um (1.40:1)
-with a central region 915.09 um wide. The die adds about 10 um for pins on
-each side (2422.56 x 1738.80 um, the core edges snapped to the site and row
-grid). Pairs stand back to back, 11.34 um apart (their two halos and a row),
+region follows from 54% utilization of the routed layout at about 1.4:1, with
+the 19 rows under the power grid's bars left out. The outline was frozen with
+the growth of the cell area from the scan netlist's 795,783 um2 to the
+928,278 um2 that a routed layout then measured (16.65%). With 1,284,555 um2 of
+macros that gives a core of 2441.76 x 1750.14 um (1.40:1), a central region
+954.45 um wide, and a die of 2461.92 x 1772.82 um (4,364,540 um2) with about
+10 um for pins on each side, the core edges snapped to the site and row grid.
+The specification bounds the die at 4,410,000 um2. In the signed-off layout
+(sign-off run 8, run record Closure) the standard cells take 963,889 um2,
+the spare cells included, which is 54.87% of the rows. Of the 0.31 points
+over the frozen outline's first routed figure (54.56%), the spare cells
+take 0.26. A core sized for 54% of this cell area would need a die of about
+4,434,000 um2 at 1.4:1, over the bound, so the outline stays as it is.
+Pairs stand back to back, 11.34 um apart (their two halos and a row),
 because no net runs between them. The east column fills 1,526 um of the core
 height at the sized channels, and each column's spare height is then handed
 to its channels, each up to 1.5 times its sized height. The east channels end
@@ -894,13 +901,33 @@ east mouth after placement, against 450 to 700 when one tie cell and one
 scan enable tree served the whole block and the read data's buffers stood
 outside the fences.
 
+
+Spare cells
+  A logic fix after mask making should cost only metal, so the layout holds
+  61 clusters of spare cells, placed before detailed placement and fixed
+  there. Each cluster holds two inverters (``sg13g2_inv_2``), two NAND2 and
+  two NOR2 gates (``sg13g2_nand2_2``, ``sg13g2_nor2_2``), a 2:1 mux
+  (``sg13g2_mux2_2``), a scan flop with reset (``sg13g2_sdfrbpq_1``) and a
+  buffer (``sg13g2_buf_4``), with every data input tied low through three
+  tie-low cells of eight pins each and every output left open. That is the
+  usual mix for a patch of a few gates and a register. The flop's clock pin
+  is on ``core_clk``, so that the tree already reaches it, and its reset is
+  held low. There are 40 clusters on a 4 x 10 grid over the central region
+  and 3 along the middle of each of the seven channels, spaced so that no
+  point of those areas lies more than 150 um from a cluster's centre. The 732
+  cells (10,846 um2, 1.3% of the placed cells) are named
+  ``spare_<area>_<n>_<kind>_<i>``, with ``<area>`` either ``core`` or the
+  channel's fence name, and ``make views`` lists each with its master and
+  location in the hand-off set. In the signed-off layout half of the other
+  cells lie within 80 um of a cluster and the farthest within 182 um.
+
 Pins
   ``in_*`` pins lie on the west edge at the outer end of the overlap channel
   and ``out_*`` pins on the east edge at the outer end of the corridor, each
   north to south in the order valid, ready, first, channel, then H I, H Q, V
   I and V Q from the top bit down. The bus, TAP, scan, clock and reset pins
   lie on the south edge of the central region at a 4.32 um pitch, with
-  ``core_clk`` at the centre of the central region (x = 1170.24 um). The
+  ``core_clk`` at the centre of the central region (x = 1189.92 um). The
   integration notes list the full order.
 
 Power grid
@@ -914,18 +941,19 @@ Power grid
   north edge and two along the south edge. The taps that do not land on their
   net's bar land on strap ends over the two transform engines, which draw
   most of the current. The sign-off's static analysis of the routed layout
-  at these taps reads 0.43% (5.1 mV) at the workload's 117.8 mW and 0.42%
-  over the MBIST run at 115.8 mW, against 1.6% at the workload power (2% at
+  at these taps (sign-off run 8) reads 0.41% (4.90 mV) at the workload's
+  116.8 mW and 0.41% (4.87 mV) over the MBIST run at 115.3 mW, against 1.6% at the workload power (2% at
   1.25 times it) and 2% during MBIST. The flow's own estimate had read
   1.55% and 1.46% on an earlier placement, with its own activity.
 
 Clock
   ``core_clk`` enters at the south centre, runs north through the central
   region, and branches to the seven channel mouths and the logic, each branch
-  with its head buffer at the mouth. It reaches 44 macro clock pins and about
-  7,100 flops, within 3.0 ns of insertion delay and 0.6 ns of skew. The
-  routed layout reads 1.790 ns and 0.184 ns on ``core_clk``, and 0.462 ns and
-  0.016 ns on ``fabric_clk``, at the slow corner.
+  with its head buffer at the mouth. It reaches 7,002 clock pins, 44 of them
+  on macros and 61 on spare flops, within 3.0 ns of insertion delay and
+  0.6 ns of skew. The routed layout of sign-off run 8 reads 1.909 ns and
+  0.306 ns on ``core_clk``, and 0.468 ns and 0.017 ns on ``fabric_clk``, at
+  the slow corner (``make check-clocks``).
 
 RTL freeze
   The RTL is frozen at commit bf3f922, and the outline above with it. From

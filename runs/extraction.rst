@@ -42,8 +42,9 @@ Metal1 none, and hold for every corner.
 Fix
 ---
 
-``flow/scenes.tcl`` no longer sources ``setRC.tcl``. Every scene gets the
-kit's resistance per cut (Cont 22, Via1 to Via4 20, TopVia1 4, TopVia2
+No stage sources the platform's ``setRC.tcl`` any more. ``set_wire_values``
+in ``flow/design.tcl`` gives every stage, placement included, the kit's
+resistance per cut (Cont 22, Via1 to Via4 20, TopVia1 4, TopVia2
 2.2 ohm), which the database then keeps, and estimates fitted to the kit's
 extraction. The final stage extracts with the kit's rules file and writes
 ``xpic.spef`` (nominal) with ``xpic_slow.spef`` and ``xpic_fast.spef``
@@ -181,7 +182,19 @@ The ECO therefore keeps the sign-off's extraction for the round that finds
 timing met. Earlier rounds can run on the flow's own extraction, which saves
 the sign-off's extraction of about 200 s per round.
 
-What was not run: the flow from the clock tree on with the new values, so
-the effect on repair at the clock tree and routing stages is not measured.
-Placement and detailed placement still source ``setRC.tcl``. Setup at fast
-and hold at slow were not compared.
+The first two tables were measured on the layout of sign-off run 6, before
+the fix, by re-extracting it. The flow was then run from placement with the
+new values, and with the spare cells, to the layout of sign-off run 8 (run
+record Closure), and ``make correlate-extraction`` compared the two
+extractions of that routed layout::
+
+    Worst 200 endpoints by the sign-off's parasitics, slack 0.242 to 0.594 ns
+    Difference, flow less sign-off: median +0.001 ns, worst +0.037 ns, 0 endpoints over 0.05 ns
+    PASS worst difference +0.037 ns is within 0.05 ns
+
+On that layout the aim is met. The routing stage's own extracted timing read
+func at slow +0.235 ns against the sign-off extraction's +0.242 ns in the ECO's
+first round. The ECO still reads the sign-off's extraction for the round that
+finds timing met, because the residual above depends on the layout's nets and
+is proven only on the layout that it was measured on. Setup at fast and hold
+at slow were not compared.

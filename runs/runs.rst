@@ -6,7 +6,8 @@ Each row is a run that decided something. Slack is at the slow corner
 hold after the tree is at the fast corner. Overflow is the global router's
 total. Sign-off rows give the sign-off's own figures. ``runs/signoff.csv`` is
 generated: ``signoff run signoff/xpic.toml --record`` wrote it in sign-off
-run 6, and every later whole run is held to within 2% of it.
+run 8 (run record Closure), and every later whole run is held to within 2%
+of it. Run 6 wrote the one before.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,21 @@ run 6, and every later whole run is held to within 2% of it.
      - not read
      - 0
      - 951,506
+   * - closure run 7
+     - 9c238a6
+     - sign-off, crossings failed
+     - +0.394
+     - 0
+     - +0.079
+     - not read
+     - 0
+     - 976,452
+   * - closure run 8
+     - 016f178
+     - sign-off, SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 963,889
