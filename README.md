@@ -11,35 +11,43 @@ and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/xpic_layout.png)
 
-The picture shows the routed layout of sign-off run 6 in
-[runs/first-signoff.rst](runs/first-signoff.rst) (commit 246ca47):
-the forward banks and the overlap buffer in the west column, the inverse and
-weight banks in the east column, each pair's wrappers in the channel between
-its two macros, and the logic in the central region.
+The picture shows the routed layout of sign-off run 8 in
+[runs/closure.rst](runs/closure.rst): the forward banks and the overlap
+buffer in the west column, the inverse and weight banks in the east column,
+each pair's wrappers in the channel between its two macros, and the logic in
+the central region. [doc/xpic_units.png](doc/xpic_units.png) shows the same
+layout's placed cells coloured by unit, the spare cells included.
 
-**Status: signed off.** Sign-off run 6 of the routed layout gave SIGNOFF PASS,
-with 29 checks passed and frozen, rebuilt, levels, faults and record not
-applicable. The table gives each target with its measured figure and
-the run that made it. Figures come from commit 246ca47, whose scripts
-built the layout of sign-off run 6.
+**Status: Release 1.0.** Sign-off run 8 of the routed layout gave SIGNOFF
+PASS, with 30 checks passed, the locked limits and their die goal included,
+and frozen, levels, faults and record not applicable. Its figures come from
+the layout that the scripts of commit 016f178 build; no later commit changes
+an input of the build. The release notes
+([doc/release.rst](doc/release.rst)) list the hand-off set, the figures and
+what stays open, and [runs/release.rst](runs/release.rst) records the clean
+rebuild of the release commit and its release run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 1,024 cycles per block at most | 906 | testbench `test=workload` | closed |
-| Latency, last input to first output | 4,096 cycles at most | 2,942 | testbench `test=workload` | closed |
-| Core clock, every mode at slow and fast | 136 MHz (7.353 ns), hold at fast too | setup +0.244 ns at slow in func, capture and mbist, +1.014 ns in shift; hold +0.078 ns at fast, +0.270 ns at slow | sign-off run 6 | closed |
-| Cells | about 30,500 (corrected to 44,000) | 43,771 after synthesis, 55,844 placed | sign-off run 6 | corrected in the specification |
-| Macros | 14, at least 1,284,000 um2 | 14, 1,284,555 um2 | sign-off run 6 | closed |
-| Utilization | 54% at about 1.4:1 | 54.56% of the rows, core 2441.76 x 1750.14 um (1.40:1), die 2461.92 x 1772.82 um | sign-off run 6 | closed |
-| Scan | 16 chains within 2%, lockups at domain changes | 446 to 447 flops, 3 lockups; shift through every chain of the final netlist | `make final-netsim` | closed |
-| MBIST | under 40,000 cycles, per-macro pass and first fail | 5,126 cycles; all 14 macros pass on the final netlist, read through the TAP | testbench `test=mbist`, `make final-netsim` | closed |
-| Static IR at workload power | 1.6% per rail (2% at 1.25 times) | 0.43% (5.1 mV) at 117.8 mW of the workload | sign-off run 6 | closed |
-| Static IR during MBIST | 2% | 0.42% (5.1 mV) at 115.8 mW over the March run | `make signoff-mbist` | closed |
-| Clock insertion and skew | 3.0 ns and 0.6 ns | core_clk 1.790 ns and 0.184 ns, fabric_clk 0.462 ns and 0.016 ns, at slow from the routed database | `make check-clocks` | closed |
-| Hold buffers | 10% of cell area | 393 cells, 4,218 um2, 0.44% of 951,506 um2 | `make check-hold-buffers` | closed |
+| Throughput | 1,024 cycles per block at most | 906 | testbench `test=workload`, sign-off run 8 goals | closed |
+| Latency, last input to first output | 4,096 cycles at most | 2,942 | testbench `test=workload`, sign-off run 8 goals | closed |
+| Core clock, every mode at slow and fast | 136 MHz (7.353 ns), hold at fast too | setup +0.387 ns at slow in func, capture and mbist, +1.050 ns in shift; hold +0.078 ns at fast, +0.276 ns at slow | sign-off run 8 | closed |
+| Cells | about 30,500 (corrected to 44,000) | 43,771 after synthesis, 58,148 placed, 732 of them spare | sign-off run 8 | corrected in the specification |
+| Macros | 14, at least 1,284,000 um2 | 14, 1,284,555 um2 | sign-off run 8 | closed |
+| Die | at most 4,410,000 um2 (locked goal) | 2461.92 x 1772.82 um, 4,364,541 um2 | sign-off run 8 | closed |
+| Utilization | 54% at about 1.4:1 | 54.87% of the rows (963,889 um2), core 2441.76 x 1750.14 um (1.40:1) | sign-off run 8 | over by 0.87 points, stated below |
+| Scan | 16 chains within 2%, lockups at domain changes | 446 to 447 flops, 3 lockups; shift through every chain of the final netlist, with and without delays | `make final-netsim`, `make sdf-sim` | closed |
+| MBIST | under 40,000 cycles, per-macro pass and first fail | 5,126 cycles; all 14 macros pass on the final netlist, read through the TAP, with and without delays | testbench `test=mbist`, `make final-netsim`, `make sdf-sim` | closed |
+| Static IR at workload power | 1.6% per rail (2% at 1.25 times) | 0.41% (4.90 mV) at 116.8 mW of the workload | sign-off run 8 | closed |
+| Static IR during MBIST | 2% | 0.41% (4.87 mV) at 115.3 mW over the March run | `make signoff-mbist` on run 8's layout | closed |
+| Clock insertion and skew | 3.0 ns and 0.6 ns | core_clk 1.909 ns and 0.306 ns, fabric_clk 0.468 ns and 0.017 ns, at slow from the routed database | `make check-clocks` on run 8's layout | closed |
+| Hold buffers | 10% of cell area | 454 cells, 4,728 um2, 0.49% of 963,889 um2 | `make check-hold-buffers` on run 8's layout | closed |
+| Spare cells | about 1% of the cells, every cell within about 150 um | 732 cells in 61 clusters, 1.3%; median 80 um, 99% within 154 um, farthest 182 um | detailed placement of run 8's layout | met for 99% of the cells; the farthest 1% stated below |
+| Flow's extraction against the sign-off's | worst of the 200 worst endpoints within 0.05 ns | median +0.001 ns, worst +0.037 ns | `make correlate-extraction` on run 8's layout | closed |
+| Hand-off views equal to a rebuild | every kept view | 11 of 11 | sign-off run 8, rebuilt | closed |
 | Round trip at zero weights | near 1 LSB rms | 1.43 LSB rms, peak 6 | `python3 model/check_model.py` | stated in the specification |
-| Coverage | 90% of lines and branches | 99.2% and 97.3% | sign-off run 6 | closed |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off run 6 | closed |
+| Coverage | 90% of lines and branches | 99.18% and 97.48% | sign-off run 8 | closed |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run 8 | closed |
 
 ## Using the repository
 
@@ -57,20 +65,62 @@ on the placed DEF. CI calls it from `.ci/run`.
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis, with cells counted by unit |
-| `make dplace` | floorplan, power grid, scan swap, global placement, scan stitching, detailed placement |
-| `make cts route eco final gds` | clock tree, routing, ECO rounds on the sign-off's extraction, final layout, GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF, one SDC per mode, chain description |
-| `make backend-checks backend-bad-cases` | clock insertion and skew, hold-buffer share and utilization, and their failure on broken layouts |
-| `make final-netsim` | final-netlist simulations: scan shift, reset, MBIST through the TAP, scan write-then-read through the macro pins, and each on a broken netlist |
+| `make dplace` | floorplan, power grid, scan swap, global placement, scan stitching, spare cells, detailed placement |
+| `make cts route eco final gds` | clock tree, routing, ECO rounds (the last on the sign-off's extraction), final layout, GDS |
+| `make views` | the hand-off set in `build/handoff/`, with the GDS, netlist and SPEF of each corner that it hashes |
+| `make handoff` | copies a new hand-off set into `handoff/` |
+| `make backend-checks backend-bad-cases` | clock insertion and skew, hold-buffer share, utilization and scan enable arrival, and their failure on broken layouts |
+| `make correlate-extraction` | the flow's extraction against the sign-off's on the 200 worst endpoints |
+| `make final-netsim` | final-netlist simulations without delays: scan shift, reset, MBIST through the TAP, scan write-then-read through the macro pins, and each on a broken netlist |
+| `make sdf-sim sdf-sim-bad` | scan shift and MBIST of the final netlist with the delays of the slow and fast corners, and their failure on broken delays |
 | `make signoff-mbist` | power and IR drop over the MBIST run |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off |
+| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off |
+| `make picture picture-units` | the two layout pictures, from the final DEF |
 | `make ci` | everything that CI runs |
 
 A stage is redone only when the content of its inputs changes. Build
-products go to `build/`, which is never committed. From an empty build
-folder, `make signoff` took 32 minutes at eight threads and ended with
-SIGNOFF PASS (runs/first-signoff.rst). `make picture` redraws the
-layout picture from the final DEF.
+products go to `build/`, which is never committed. The runs repeat exactly
+at the fixed eight threads. From an empty build folder, `make signoff`
+rebuilt the release commit and ended with SIGNOFF PASS (runs/release.rst).
+
+## Hand-off set
+
+`handoff/` holds the views for the chip team, each generated by `make views`
+and headed so: the abstract (LEF), Liberty at slow, typical and fast, one SDC
+per mode (func, shift, capture, mbist), the chain description with the test
+set-up, and the spare cells with their locations. The register map is
+`doc/registers.toml`, from which the interface specification's table and the
+bench's register package are checked (`make ci` runs the check, and the
+bench's `regmap` test reads every register's reset value and access over the
+bus against it). The GDS, the final netlist and the SPEF of each corner are
+build products that the repository does not keep, since they are large and
+any rebuild gives them again; `handoff/checksums.sha256` holds their SHA-256.
+The sign-off's rebuilt check holds every kept file, the checksums included,
+equal to the rebuild (11 of 11 in sign-off run 8). The integration notes say
+which constraint lines the chip team replaces.
+
+## Production test
+
+The block delivers full scan and MBIST, and no pattern set:
+
+- 16 scan chains of 446 or 447 flops from `scan_in[15:0]` to
+  `scan_out[15:0]`, with lockup latches at the three clock changes, entered
+  through the TAP's `SCAN_MODE`. Every flop is on a chain but the TAP's
+  state, instruction and `test_mode` registers. The shift and scan
+  write-then-read simulations of the final netlist pass, the shift one also
+  with the delays of both corners.
+- Capture mode: `scan_enable` low, resets held, `core_clk` at up to
+  136 MHz, the macros written and read through their functional ports.
+  Every mode, capture included, closes at slow and fast in sign-off run 8.
+- MBIST: March C- on all 14 macros with a fail flag and the first failing
+  address and port of each, from the TAP or the bus; it passes on the final
+  netlist with and without delays.
+- No pattern set and no fault coverage figure were produced, because the
+  machine has no pattern generator. The chain description in
+  `handoff/xpic_chains.txt` is the pattern generator's input, with the TAP
+  sequence, the states of `scan_enable`, the resets and the clocks in shift
+  and capture, and the tester cycle. The spare cells lie on no chain and are
+  not tested.
 
 ## Documents
 
@@ -78,34 +128,47 @@ layout picture from the final DEF.
   schedule, clocks, modes, floorplan and the reference model's figures
 - [doc/interface.rst](doc/interface.rst): ports, register map, TAP and the
   outcome wherever requests meet
-- [doc/integration.rst](doc/integration.rst): outline, pin order, power and
-  clock notes for chip integration
+- [doc/integration.rst](doc/integration.rst): outline, pin order, power,
+  clocks, port budgets, test and the hand-off views for chip integration
+- [doc/release.rst](doc/release.rst): release notes of Release 1.0
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   the tests that cover them
-- [runs/](runs/): the run table and a record of each run that decided
-  something
+- [runs/](runs/): the run table (runs/runs.rst) and a record of each run
+  that decided something
 
 ## RTL freeze
 
 The RTL is frozen at commit bf3f922, and the outline with it. From then on an
 RTL change needs a reason from a report, a review or a failing test. The
-first full pass through routing and sign-off called for no RTL change: its
-fixes were in the layout scripts, the testbench and the specification.
+passes through routing and sign-off called for no RTL change: their fixes
+were in the layout scripts, the constraints, the testbench and the
+specification.
 
 ## Open items
 
-Nothing that the requirements or the locked limits ask for is open. These
-weaknesses are known and stay listed:
+Nothing that the requirements or the locked limits ask for is open, and the
+sign-off has no pending row. These weaknesses are known and stay listed:
 
-- Two mutants survive: `bist_men_launch` of `u_wgt_bank_1` inverted, and
-  the forward engine's `write_enable` without reset. Neither shows at the
-  ports in any run of the testbench.
-- The netlist simulations and the sign-off's runs on the final netlist have
-  no cell delays, so no timing simulation with back-annotated delays has been
-  run.
-- The flow's own extraction reads up to 0.31 ns more setup slack than the
-  sign-off on long wires. The ECO therefore times each round with the
-  sign-off's extraction, and the flow's figures before the ECO are estimates.
+- Utilization is 54.87% of the rows against the specification's 54%. The
+  spare cells take 0.26 points. A core sized for 54% would need a die of
+  about 4,434,000 um2, over the locked goal, so the outline stays frozen.
+- The farthest 1% of the placed cells lie 154 to 182 um from a spare
+  cluster, over the aim of about 150 um.
+- No pattern set, fault coverage figure or test of the spare cells, as
+  stated under Production test.
+- The timed netlist simulations ran at slow and fast only, for the shift
+  and MBIST benches; the reset and scan-macro benches ran without delays.
+  The delays carry no on-chip variation or clock uncertainty, and in MBIST
+  mode checks at the three flops behind lockup latches are excused
+  (runs/timing-simulation.rst).
+- The flow's extraction meets the 0.05 ns aim on the final layout, but it
+  missed it on an earlier one (worst -0.072 ns), so the ECO still times the
+  round that finds timing met on the sign-off's extraction
+  (runs/extraction.rst).
+- The TAP's Pause-IR and Exit2-IR states and the Capture-IR to Exit1-IR
+  step are not covered by the bench (coverage 99.18% of lines).
+- The sign-off's power figure comes from a run without cell delays, so
+  glitch power is left out, as its note says.
 - The block is flat, so there is no hierarchy to time flat.
 - After a scan shift the functional state is undefined until both resets,
   and the stream outputs can toggle during shift, as the interface
