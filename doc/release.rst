@@ -17,9 +17,9 @@ The specification, the interface specification and the integration notes
 describe it; these notes say what the release holds and how far it is
 proven.
 
-This document belongs to the release commit. The run record Release names
-that commit, and records its rebuild from a clean clone with an empty build
-folder and its release run of the sign-off.
+Release 1.0 is commit debbc64. The run record Release records its rebuild
+from a clean clone with an empty build folder and its release run of the
+sign-off.
 
 Hand-off set
 ------------
@@ -169,6 +169,24 @@ sign-off has no pending row. These stay listed:
 * The power figure leaves glitch power out, since its activity comes from a
   run without cell delays.
 * After a scan shift the functional state is undefined until both resets.
+* The sign-off's DRC ran without the kit's extra rules and without density
+  checks, and the block has no metal fill; the SRAMs are black boxes in DRC
+  and LVS.
+* The final netlist's equivalence with the RTL is not a full proof: 479 of
+  25,583 compare points rest on 20,000 random cycles.
+* The run record Release lists every note of the release run.
+
+Release runs
+------------
+
+A clean clone of the release commit, debbc64, with an empty build folder,
+rebuilt the layout with ``make signoff`` in 25 minutes 36 seconds (sign-off
+run 9): SIGNOFF PASS, 31 checks passed, every recorded figure equal to
+sign-off run 8, the kept views and the checksums of the others equal to the
+rebuild. ``signoff run signoff/xpic.toml --release`` then held every release
+bar (sign-off run 10): SIGNOFF PASS, 31 checks passed, with no pending row.
+The commit after debbc64 adds these records and changes no input of the
+build.
 
 Rebuilding
 ----------

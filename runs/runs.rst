@@ -129,3 +129,21 @@ of it. Run 6 wrote the one before.
      - not read
      - 0
      - 963,889
+   * - release run 9, ``make signoff`` from empty
+     - debbc64
+     - sign-off, SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 963,889
+   * - release run 10, ``--release``
+     - debbc64
+     - release bars, SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 963,889

@@ -18,14 +18,17 @@ each pair's wrappers in the channel between its two macros, and the logic in
 the central region. [doc/xpic_units.png](doc/xpic_units.png) shows the same
 layout's placed cells coloured by unit, the spare cells included.
 
-**Status: Release 1.0.** Sign-off run 8 of the routed layout gave SIGNOFF
-PASS, with 30 checks passed, the locked limits and their die goal included,
-and frozen, levels, faults and record not applicable. Its figures come from
-the layout that the scripts of commit 016f178 build; no later commit changes
-an input of the build. The release notes
-([doc/release.rst](doc/release.rst)) list the hand-off set, the figures and
-what stays open, and [runs/release.rst](runs/release.rst) records the clean
-rebuild of the release commit and its release run.
+**Status: Release 1.0, commit debbc64.** Sign-off run 8 of the routed
+layout gave SIGNOFF PASS, with 30 checks passed, the locked limits and their
+die goal included, and frozen, levels, faults and record not applicable. Its
+figures come from the layout that the scripts of commit 016f178 build; no
+later commit changes an input of the build. A clean clone of debbc64 with an
+empty build folder rebuilt the same layout and figures with `make signoff`
+(sign-off run 9, SIGNOFF PASS, 31 passed, the record check included), and
+`signoff run signoff/xpic.toml --release` held every release bar (sign-off
+run 10, SIGNOFF PASS), as [runs/release.rst](runs/release.rst) records. The
+release notes ([doc/release.rst](doc/release.rst)) list the hand-off set,
+the figures and what stays open.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -81,7 +84,8 @@ on the placed DEF. CI calls it from `.ci/run`.
 A stage is redone only when the content of its inputs changes. Build
 products go to `build/`, which is never committed. The runs repeat exactly
 at the fixed eight threads. From an empty build folder, `make signoff`
-rebuilt the release commit and ended with SIGNOFF PASS (runs/release.rst).
+rebuilt the release commit in 26 minutes at eight threads and ended with
+SIGNOFF PASS (runs/release.rst).
 
 ## Hand-off set
 
@@ -169,6 +173,16 @@ sign-off has no pending row. These weaknesses are known and stay listed:
   step are not covered by the bench (coverage 99.18% of lines).
 - The sign-off's power figure comes from a run without cell delays, so
   glitch power is left out, as its note says.
+- The sign-off's DRC ran without the kit's extra rules, which it leaves out
+  of a release of over 10,000 cells, and without density checks, and the
+  block has no metal fill; the SRAMs are black boxes in DRC and LVS. The
+  chip's fill and full deck run are still to come.
+- The final netlist's equivalence with the RTL is not a full proof: 479 of
+  25,583 compare points rest on 20,000 random cycles, and both equivalence
+  checks hold `scan_enable` at 0 and leave the scan outputs out.
+- runs/release.rst lists the other notes of the release run: crossings
+  listed with a reason and not verified, static IR with ideal supplies, and
+  the router checker's skipped rules.
 - The block is flat, so there is no hierarchy to time flat.
 - After a scan shift the functional state is undefined until both resets,
   and the stream outputs can toggle during shift, as the interface
