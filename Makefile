@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/netsim.mk
 include flow/backend.mk
 include tools/sdfsim.mk
+include flow/release_1_1.mk
 
 synth: build/synth/xpic.v
 floorplan: build/floorplan/xpic.odb

@@ -90,6 +90,35 @@ instruction, ``SCAN_MODE`` included. ``fabric_rst_n`` must be released
 synchronously to ``fabric_clk``, as AHB requires, because the bus slave takes
 a transfer in the first cycle after release.
 
+Warm restart
+------------
+
+In release 1.1 every channel reads ``CHAN_CFG.freeze = 1`` after a core
+reset, so no channel adapts until you release it. In release 1.0 the channels
+adapt from zero weights at once (``freeze = 0``). To restart a beam pair with
+the weights that your software saved, in 1.1:
+
+#. Release ``core_rst_n`` and ``fabric_rst_n``, and wait for
+   ``STATUS.ready``. The weight macros are cleared by then, so every weight
+   is zero and each channel passes its own polarization through.
+#. Write the saved weights of each channel through the weight window. Each
+   write completes before its response, and a value outside the disc of
+   radius 0.375 gets an ERROR response and is not written.
+#. Write ``CHAN_CFG[c]`` with ``freeze = 0`` and the step that you want, for
+   each channel that is to adapt. A channel's weight pass samples ``freeze``
+   when it starts, so the channel adapts from the first block whose weight
+   pass starts after the write has completed, and it starts from the weights
+   that you restored.
+
+Bursts may flow during all three steps. A frozen channel keeps its weights
+for every bin and still cancels with them. If you write ``freeze = 0`` before
+the weights are restored, that channel adapts from zero, as in release 1.0,
+and a later weight write replaces the weight that adaptation had reached. An
+MBIST run clears the weight macros and leaves ``CHAN_CFG`` as it is, so after
+a run you restore the weights of the channels that are not frozen before the
+next burst, or freeze them first. Read the IDCODE through the TAP (version
+field 31:28: 1 for release 1.0, 2 for 1.1) to tell which reset value applies.
+
 Port budgets
 ------------
 

@@ -959,3 +959,172 @@ RTL freeze
   The RTL is frozen at commit bf3f922, and the outline above with it. From
   then on an RTL change needs a reason from a report, a review or a failing
   test.
+
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 makes two changes as a metal-only ECO on the routed database of
+release 1.0, whose base layers are taken as taped out. Every cell keeps its
+master, place and orientation, and the changed logic is made from the spare
+cells above and from cells that the change frees. The 1.0 RTL and scripts
+stay as they are, so ``make`` rebuilds the 1.0 database first, and the ECO
+works on that database.
+
+Changes
+  ``CHAN_CFG.freeze`` resets to 1 on every channel in 1.1 (0 in 1.0), so no
+  channel adapts after a core reset until software has restored its weights
+  and written ``freeze = 0`` (integration notes, Warm restart). The step still
+  resets to 4, and a bus write of ``CHAN_CFG`` behaves as in 1.0. The
+  IDCODE's version field (bits 31:28) is 2 in 1.1 (``32'h2000_0001``) and 1 in
+  1.0 (``32'h1000_0001``). The RTL of 1.1 is the RTL of 1.0 with the patch
+  ``eco/rtl_1_1.patch``, which changes the reset value of ``chan_freeze`` and
+  the ``IDCODE`` parameter and nothing else.
+
+Changed registers and their cones
+  A synthesis of the patched RTL with the script and settings of 1.0 differs
+  from the 1.0 netlist at ten registers: ``u_regs.chan_freeze[7:0]`` and
+  ``u_tap.data_shift[29:28]``. Their fan-out reaches ``u_regs.bus_read_data[8]``
+  and ``u_weight.pass_freeze`` through unchanged logic.
+
+  * ``chan_freeze[c]`` (``core_clk``, reset by the core reset) has as fan-in
+    a hold term (its own value while no write hits ``CHAN_CFG[c]``) and a
+    write term (``access_write_data[8]`` on a write of ``CHAN_CFG[c]``), and
+    as fan-out the read multiplexer of ``bus_read_data[8]``, the 8:1
+    multiplexer that loads ``pass_freeze`` at the start of a weight pass, and
+    its own hold term.
+  * ``data_shift[28]`` and ``data_shift[29]`` (``tap_tck``, no reset) take
+    in Capture-DR the IDCODE bit when ``IDCODE`` is the instruction, the
+    ``MBIST_STATUS`` bit when that is the instruction, and 0 otherwise, and in
+    Shift-DR their neighbour's bit. Their fan-out, the shift path towards
+    ``tap_tdo``, does not change.
+
+How each is made on metal
+  The spare flops and the block's other flops have a reset and no set, so a
+  register that resets to 1 holds its complement, as synthesis already does
+  for step bit 2 (``chan_step[..]$_DFFE_PP1P_`` in the netlist). In 1.1 each
+  ``chan_freeze`` flop holds NOT ``freeze``: its reset to 0 reads as
+  ``freeze = 1``, its D pin takes the complement of the 1.0 next value, and
+  an inverter behind Q drives every functional load. For seven channels
+  synthesis drove D through an inverter (``sg13g2_inv_1``) that fed only D.
+  That inverter moves behind Q: D takes the inverter's input, the inverter's
+  input moves to Q, and the functional loads move to the inverter's output.
+  No spare is needed there, and the wires stay within about 20 um of the flop.
+  Channel 4 had its inverter merged into an AND-OR gate (``sg13g2_a21o_1``)
+  that drives D, so it takes two spare inverters, one in front of D and one
+  behind Q.
+
+  For ``data_shift[28]`` synthesis loads the IDCODE bit 1 through the term
+  (Capture-DR AND ``select_idcode``) of its capture gate (``sg13g2_a221oi_1``).
+  That term's ``select_idcode`` pin moves to a spare tie-low net, so bit 28
+  captures 0 under ``IDCODE`` and the ``MBIST_STATUS`` bit as before.
+  ``data_shift[29]`` gains the same term: a spare NAND2 forms
+  NOT (Capture-DR AND ``select_idcode``) from the two nets that bit 28's gate
+  used, a second spare NAND2 combines it with the inverted capture value that
+  bit 29's gate took before, and a spare inverter restores the polarity that
+  the gate's pin expects.
+
+  The ECO stage (``flow/eco_1_1.tcl``) finds these cells from the changed
+  flops' pins, takes the nearest free spare of each kind, makes the
+  connections, and routes again only the nets whose pins changed.
+
+Spares taken
+  Five of the 732 spares are taken, and 727 stay in the 1.1 spare list.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Spare
+       - Serves
+       - Distance from the pins that it serves
+     * - ``spare_core_7_inv_0``
+       - inverter in front of ``chan_freeze[4]``'s D
+       - 163.7 um
+     * - ``spare_core_6_inv_1``
+       - inverter behind ``chan_freeze[4]``'s Q
+       - 148.9 um
+     * - ``spare_core_2_nand_0``
+       - NOT (Capture-DR AND ``select_idcode``)
+       - 54.4 um
+     * - ``spare_core_2_nand_1``
+       - bit 29's capture value OR that term
+       - 40.1 um
+     * - ``spare_core_2_inv_0``
+       - bit 29's capture value, inverted
+       - 32.9 um
+
+  The tie-low pin for bit 28 comes from ``spare_core_2_tie_0``, whose net
+  keeps serving the spares of cluster 2 that stay free.
+
+Scan
+  The chains keep their order, their lengths (446 and 447) and their lockup
+  latches, since every scan connection stays on the same Q pin. Each
+  ``chan_freeze`` flop holds NOT ``freeze``, so a 1 shifted into it reads as
+  ``freeze = 0`` after capture, as for every register that resets to 1; the
+  1.1 chain description says so. A capture into a ``chan_freeze`` flop takes
+  the complement of the 1.0 next value. ``data_shift[28]`` and ``[29]`` keep
+  their polarity, and capture the new IDCODE bits.
+
+Resets, MBIST and crossings
+  The core reset clears the ``chan_freeze`` flops as before, so every channel
+  reads ``freeze = 1`` from the first read after reset. A write of
+  ``CHAN_CFG`` in the first cycle after reset goes through the same write
+  term and lands as in 1.0. ``pass_freeze`` still resets to 0, which matters
+  only before the first weight pass loads it from ``chan_freeze``. An MBIST
+  run clears the weight macros but not ``CHAN_CFG``, so after a run the
+  channels keep the freeze state that software left. A ``CHAN_CFG`` write
+  during a block takes effect at the channel's next weight pass, as in 1.0.
+  Every changed net stays inside its clock domain (``core_clk`` for
+  ``chan_freeze``, ``tap_tck`` for ``data_shift``), so no crossing is added or
+  changed, and the static crossing from the MBIST fail flags into
+  ``data_shift`` keeps its structure.
+
+Timing of the touched paths
+  The flow's extraction of the ECO database gives these worst slacks through
+  the changed pins at the slow corner (setup) and the fast corner (hold) in
+  func, against the same extraction of release 1.0. The sign-off figures are
+  in the run record Release 1.1 ECO.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pins
+       - Setup 1.0
+       - Setup 1.1
+       - Hold 1.0
+       - Hold 1.1
+     * - ``chan_freeze`` D, channels other than 4 (worst)
+       - 2.066 ns
+       - 2.098 ns
+       - 0.266 ns
+       - 0.262 ns
+     * - ``chan_freeze[4]`` D
+       - 2.092 ns
+       - 1.733 ns
+       - 0.266 ns
+       - 0.444 ns
+     * - ``chan_freeze`` Q (worst)
+       - 3.991 ns
+       - 3.917 ns
+       - 0.135 ns
+       - 0.128 ns
+     * - ``data_shift[28]`` D
+       - 6.102 ns
+       - 6.102 ns
+       - 0.255 ns
+       - 0.255 ns
+     * - ``data_shift[29]`` D
+       - 6.219 ns
+       - 6.025 ns
+       - 0.241 ns
+       - 0.241 ns
+
+Masks
+  The ECO changes Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. New
+  wires are routed on Metal2 and Metal3 with pin access on Metal1. The old
+  wires of six touched nets ran partly on Metal4, and removing them changes
+  Metal4 and Via3 as well. Every base layer (from the wells up to the
+  contacts), Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+  unchanged, the power grid among them. The sign-off's frozen check holds
+  the ports, pins, pin order, outline, placement, clock tree and base layers
+  and those six layers to the 1.0 final layout.
