@@ -8,7 +8,10 @@ to DR-10 come from the first review of the plan. Findings R2-1 to R2-4 come
 from a second reading of the plan, in which nothing was run. Findings R3-1 to
 R3-6 come from a reading of the signed-off layout and its records after the
 first full pass, and R3-7 to R3-9 from the sign-off runs and timed netlist
-simulations that followed (run record Closure).
+simulations that followed (run record Closure). Findings R5-1 to R5-7 come
+from a review of the release 1.1 ECO plan (specification, Release 1.1 ECO)
+by a reviewer who had only the requirements, the two change requests and the
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +233,72 @@ simulations that followed (run record Closure).
      - Case analysis holds only the wrappers' launch flops.
      - Sign-off run 8, slack in mbist at slow (+0.387 ns), and ``make
        sdf-sim``.
+   * - R5-1
+     - high
+     - The plan named no verification of 1.1. A bench that expects the 1.0
+       reset values reads ``CHAN_CFG`` as 0x104 and the IDCODE as 0x20000001
+       and fails, and nothing tested the warm restart. A spare miswired so
+       that bit 29's second NAND2 takes both inputs from the first would still
+       read IDCODE right but hold ``MBIST_STATUS`` bit 29 at 0, which the
+       MBIST simulations, with every macro passing, would not see.
+     - The plan's Verification paragraph: the bench patch with both
+       releases' values from the register map and the ``freeze`` test, the
+       equivalence proofs of the 1.1 netlist, the netlist simulations and the
+       ECO's own sign-off configuration.
+     - Testbench test ``freeze`` of the 1.1 bench; ``make v1_1-equivalence``
+       (the equivalence tool compares ``tap_tdo`` in every instruction, so
+       the miswiring case fails it) and the sign-off's equiv check;
+       ``make v1_1-netsim v1_1-sdf-sim``; run record Release 1.1 ECO.
+   * - R5-2
+     - medium
+     - A frozen channel's weight pass still writes each weight back. If a
+       window write of a restored weight fell between a pass's read and its
+       write-back, the pass would overwrite it, and a ``CHAN_CFG`` write could
+       overtake a restore still in flight.
+     - None in the design: a window access to a macro that a pass uses is
+       held until the pass has written its last bin, and the bus serves one
+       transfer at a time. The integration notes (Warm restart) now say so,
+       and give the outcome of writing ``freeze = 0`` first.
+     - Testbench run ``collide`` (weight writes to a frozen channel across
+       its pass, each of which survives), and test ``freeze`` of the 1.1
+       bench (restore, then unfreeze).
+   * - R5-3
+     - medium
+     - A pattern made for 1.0 that loads or observes ``freeze`` fails on a
+       good 1.1 die, since the chain bit now holds the complement, and the
+       changed cones capture other values.
+     - The specification and the integration notes (Test) require a pattern
+       set from each release's own netlist, chosen by reading the IDCODE
+       first. No pattern set is delivered for either release.
+     - Not covered: there is no pattern generator (listed as open).
+   * - R5-4
+     - low
+     - The plan said that a 1 shifted into a ``chan_freeze`` flop reads as
+       ``freeze = 0`` after capture. The function sees it at once, and a
+       capture of a write of 1 leaves the flop at 0.
+     - The plan and the 1.1 chain description say that the chain bit holds
+       NOT ``freeze`` at all times, shifted or captured.
+     - The 1.1 chain description in ``handoff_1_1/``.
+   * - R5-5
+     - low
+     - The plan's timing table gave func alone, and hold only at fast. The
+       paths from each ``chan_freeze`` Q to the next scan input are shift-mode
+       hold paths, and Q now drives a nearby inverter instead of the long
+       functional wires, so they switch faster.
+     - The ECO stage reports every mode at both corners, setup and hold,
+       through every changed pin, the Q to scan input paths among them.
+     - ECO stage log, and the sign-off's slack check on 1.1 in every mode at
+       both corners (run record Release 1.1 ECO).
+   * - R5-6
+     - low
+     - An MBIST run clears the weights and leaves the channels unfrozen, so
+       they adapt from zero again, which is what the change was to avoid.
+     - The integration notes tell software to freeze every channel before a
+       run started from the bus, and to restore and unfreeze after it.
+     - Not covered by a test: it is a software sequence.
+   * - R5-7
+     - low
+     - The plan named a synthesis naming convention and read less as a user
+       guide than the requirements' style asks.
+     - Reworded.
+     - None needed.

@@ -111,13 +111,22 @@ the weights that your software saved, in 1.1:
    that you restored.
 
 Bursts may flow during all three steps. A frozen channel keeps its weights
-for every bin and still cancels with them. If you write ``freeze = 0`` before
-the weights are restored, that channel adapts from zero, as in release 1.0,
-and a later weight write replaces the weight that adaptation had reached. An
-MBIST run clears the weight macros and leaves ``CHAN_CFG`` as it is, so after
-a run you restore the weights of the channels that are not frozen before the
-next burst, or freeze them first. Read the IDCODE through the TAP (version
-field 31:28: 1 for release 1.0, 2 for 1.1) to tell which reset value applies.
+for every bin and still cancels with them. Its weight pass still reads and
+writes back each weight, but a window access to a macro that a pass uses is
+held until the pass has written its last bin (interface specification,
+Weight window), so a restored weight is never overwritten by a pass. The bus
+serves one transfer at a time, so each weight write has completed before
+your ``CHAN_CFG`` write is taken. If you write ``freeze = 0`` before the
+weights are restored, that channel adapts from zero, as in release 1.0, and
+each later weight write replaces the weight that adaptation had reached for
+that bin.
+
+An MBIST run clears the weight macros and leaves ``CHAN_CFG`` as it is. Before
+you start a run from the bus, write ``freeze = 1`` to every channel, and after
+it restore the weights and write ``freeze = 0`` again. After a run started
+from the TAP, do the same or reset the core. Read the IDCODE through the TAP
+(version field 31:28: 1 for release 1.0, 2 for 1.1) to tell which reset value
+applies.
 
 Port budgets
 ------------
@@ -186,6 +195,13 @@ that a pattern can write and read every macro.
      - A pattern set, a fault coverage figure, a test of the spare cells,
        which lie on no chain, and a test of the TAP's own state and
        instruction registers beyond the TAP instructions.
+
+The two releases need their own pattern sets. In release 1.1 the chain bits
+of the eight ``chan_freeze`` flops hold the complement of ``freeze``, and the
+changed cones capture other values, so patterns made for 1.0 fail on a good
+1.1 die. Read the IDCODE through the TAP first, and apply the set made from
+that release's netlist and chain description (``handoff/`` for 1.0,
+``handoff_1_1/`` for 1.1).
 
 The chain description begins with the set-up that a pattern generator needs:
 the TAP sequence that enters ``SCAN_MODE``, the states of ``scan_enable``, the

@@ -1002,8 +1002,8 @@ Changed registers and their cones
 How each is made on metal
   The spare flops and the block's other flops have a reset and no set, so a
   register that resets to 1 holds its complement, as synthesis already does
-  for step bit 2 (``chan_step[..]$_DFFE_PP1P_`` in the netlist). In 1.1 each
-  ``chan_freeze`` flop holds NOT ``freeze``: its reset to 0 reads as
+  for bit 2 of each step. In 1.1 each ``chan_freeze`` flop holds NOT
+  ``freeze``: its reset to 0 reads as
   ``freeze = 1``, its D pin takes the complement of the 1.0 next value, and
   an inverter behind Q drives every functional load. For seven channels
   synthesis drove D through an inverter (``sg13g2_inv_1``) that fed only D.
@@ -1058,12 +1058,18 @@ Spares taken
 
 Scan
   The chains keep their order, their lengths (446 and 447) and their lockup
-  latches, since every scan connection stays on the same Q pin. Each
-  ``chan_freeze`` flop holds NOT ``freeze``, so a 1 shifted into it reads as
-  ``freeze = 0`` after capture, as for every register that resets to 1; the
-  1.1 chain description says so. A capture into a ``chan_freeze`` flop takes
-  the complement of the 1.0 next value. ``data_shift[28]`` and ``[29]`` keep
-  their polarity, and capture the new IDCODE bits.
+  latches, since each scan connection stays on the same Q pin. In 1.1 the
+  chain bit of a ``chan_freeze`` flop holds NOT ``freeze`` at all times,
+  shifted or captured, as the bit of any register that resets to 1 does, and
+  the 1.1 chain description says so. Patterns made for 1.0 therefore fail on
+  a good 1.1 die wherever they load or observe ``freeze``, and the changed
+  cones differ too: a pattern set must be generated from each release's own
+  netlist, and the test program reads the IDCODE through the TAP first to
+  choose it. The block delivers no pattern set for either release.
+  ``data_shift[28]`` and ``[29]`` keep their polarity. They capture the new
+  IDCODE bits in the TAP's Capture-DR. In scan capture the TAP stays in
+  Run-Test/Idle, so the term (Capture-DR AND ``select_idcode``) is constant
+  there and the new NAND2's inputs are not observable by scan.
 
 Resets, MBIST and crossings
   The core reset clears the ``chan_freeze`` flops as before, so every channel
@@ -1082,8 +1088,10 @@ Resets, MBIST and crossings
 Timing of the touched paths
   The flow's extraction of the ECO database gives these worst slacks through
   the changed pins at the slow corner (setup) and the fast corner (hold) in
-  func, against the same extraction of release 1.0. The sign-off figures are
-  in the run record Release 1.1 ECO.
+  func, against the same extraction of release 1.0. The ECO stage's log gives
+  every mode at both corners, setup and hold, the shift mode's paths from Q
+  to the next scan input among them, and the run record Release 1.1 ECO
+  quotes them with the sign-off's figures.
 
   .. list-table::
      :header-rows: 1
@@ -1128,3 +1136,21 @@ Masks
   unchanged, the power grid among them. The sign-off's frozen check holds
   the ports, pins, pin order, outline, placement, clock tree and base layers
   and those six layers to the 1.0 final layout.
+
+Verification
+  The 1.1 testbench is the 1.0 testbench with the patch
+  ``eco/bench_1_1.patch``. It expects each release's reset values and IDCODE
+  from the register map, and adds a test of the warm restart: every channel
+  reads ``freeze = 1`` and step 4 after a core reset, no weight changes while
+  the channels stay frozen, a write in the first cycle after reset lands,
+  and adaptation starts once software has restored the weights and written
+  ``freeze = 0``. The 1.1 final netlist is proved equal to the patched RTL by
+  the equivalence tool, with no undecided point, and by the sign-off's
+  equivalence check against the synthesis of the patched RTL, which stores
+  ``chan_freeze`` inverted too, so the registers pair with the same polarity.
+  The netlist simulations of 1.0 (scan shift through every chain, the
+  four-state reset run, MBIST through the TAP and the scan write-then-read)
+  run on the 1.1 netlist, without delays and with those of both corners. The
+  ECO has its own sign-off configuration with the locked limits, a
+  ``[frozen]`` table started from the 1.0 final layout and goals of no cell
+  added, removed, moved or resized.

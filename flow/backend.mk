@@ -163,5 +163,7 @@ signoff-slack: build/final/xpic.def
 	signoff run signoff/xpic.toml --only slack,electrical --out build/signoff/slack -j $(THREADS)
 signoff-mbist: $(VIEWS)
 	signoff run signoff/xpic_mbist.toml --only power,ir --out build/signoff/mbist -j $(THREADS)
-signoff: views backend-checks backend-bad-cases final-netsim sdf-sim sdf-sim-bad signoff-mbist
+signoff: views backend-checks backend-bad-cases final-netsim sdf-sim sdf-sim-bad signoff-mbist equivalence-final \
+    equivalence-final-bad
 	signoff run signoff/xpic.toml -j $(THREADS)
+	$(MAKE) v1_1-signoff

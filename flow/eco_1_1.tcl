@@ -149,16 +149,21 @@ proc on_chain {term} {
     return 1
 }
 
-# Time the paths through the changed registers and gates, with the parasitics that were read last
+# Time the paths through the changed registers and gates in every mode at both corners, setup and hold,
+# with the parasitics that were read last
 proc report_touched {label} {
-    global modes
-    puts "$label: worst slack through the changed pins (ns)"
-    foreach {through} $::report_pins {
-        foreach scene {func_slow func_fast} {
-            set side [expr {$scene eq "func_slow" ? "max" : "min"}]
-            set paths [find_timing_paths -through [get_pins $through] -path_delay $side -scenes $scene -group_path_count 1]
-            set slack [expr {[llength $paths] ? [format %.3f [expr {1e9 * [[lindex $paths 0] slack]}]] : "untimed"}]
-            puts [format "  %-44s %-10s %s" $through $scene $slack]
+    global signoff_modes report_pins
+    puts "$label: worst slack through the changed pins, setup and hold (ns)"
+    foreach through $report_pins {
+        foreach mode $signoff_modes {
+            foreach corner {slow fast} {
+                set row [list $through ${mode}_$corner]
+                foreach side {max min} {
+                    set paths [find_timing_paths -through [get_pins $through] -path_delay $side -scenes ${mode}_$corner -group_path_count 1]
+                    lappend row [expr {[llength $paths] ? [format %.3f [expr {1e9 * [[lindex $paths 0] slack]}]] : "untimed"}]
+                }
+                puts [format "  %-44s %-14s %8s %8s" {*}$row]
+            }
         }
     }
 }

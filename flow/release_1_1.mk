@@ -98,3 +98,31 @@ $(V11)/handoff/checksums.sha256: $(V11_HANDOFF_LARGE) flow/handoff.py
 v1_1-handoff: $(V11_HANDOFF_BUILT)
 	@mkdir -p handoff_1_1 && cp $(V11_HANDOFF_BUILT) handoff_1_1/
 	@echo "v1_1-handoff: copied $(words $(V11_HANDOFF_BUILT)) views into handoff_1_1/"
+
+# Netlist simulations of release 1.1: without delays, and with the delays of the slow and fast corners
+.PHONY: v1_1-netsim v1_1-sdf-sim
+v1_1-netsim: $(V11)/final/xpic.v $(V11)/final/xpic_chains.txt
+	$(MAKE) netsim netsim-bad NETSIM_NETLIST=$(V11)/final/xpic.v NETSIM_CHAINS=$(V11)/final/xpic_chains.txt \
+	    NETSIM_DIR=$(V11)/netsim_final
+v1_1-sdf-sim: $(V11_VIEWS)
+	$(MAKE) sdf-sim sdf-sim-bad SDFSIM_BUILD=$(V11)
+
+# Own checks of the final layout on release 1.1: clock insertion and skew, hold-buffer share, utilization
+# and scan enable arrival
+.PHONY: v1_1-backend-checks v1_1-equivalence v1_1-signoff
+v1_1-backend-checks: $(V11)/final/xpic.odb $(V11)/final/xpic_slow.spef
+	@mkdir -p $(V11)/checks
+	@status=0; for check in check_clocks check_hold_buffers check_utilization check_scan_enable; do \
+	    DATABASE=$(V11)/final/xpic.odb PARASITICS=$(V11)/final/xpic_slow.spef \
+	        $(call BACKEND_LAYOUT,flow/$$check.tcl,$(V11)/checks/$$check.log) || status=1; \
+	    grep -E "^(CHECK|PASS|FAIL|core_clk|fabric_clk|Hold|Cells|Scan)" $(V11)/checks/$$check.log; \
+	done; exit $$status
+
+# Equivalence of the release 1.1 final netlist with the patched RTL
+v1_1-equivalence: $(V11)/final/xpic.odb $(V11)/synth/xpic.v
+	$(MAKE) equivalence-final EQUIVALENCE_DATABASE=$(V11)/final/xpic.odb EQUIVALENCE_RTL='$(V11)/src/rtl/*.sv' \
+	    EQUIVALENCE_STAGES=$(V11)/synth/stages EQUIVALENCE_DIR=build/equivalence_final_v1_1
+
+# Sign-off of release 1.1, after its views, own checks, netlist simulations and equivalence proof
+v1_1-signoff: v1_1-views v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence
+	signoff run signoff/xpic_1_1.toml -j $(THREADS)
