@@ -61,7 +61,7 @@
       "+test=collide +seed=17",
       "+test=mbist +seed=19",
       "+test=mbist_fault +fault=u_wgt_bank_2:37:5,u_fwd_bank_3:130:17:0",
-      "+test=tap,trst",
+      "+test=tap,tap_walk,trst",
       "+test=arith +seed=23",
       "+test=vectors"
     ]

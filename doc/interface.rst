@@ -230,8 +230,8 @@ Register map
    * - 0x0020 + 4 c
      - ``CHAN_CFG[c]``, c = 0 to 7
      - RW
-     - 0x00000004
-     - [3:0] ``step`` (0 to 15); [8] ``freeze``
+     - 0x00000004 in 1.0, 0x00000104 from 1.1
+     - [3:0] ``step`` (0 to 15); [8] ``freeze`` (reset 1 from 1.1)
    * - 0x0040
      - ``MBIST_CTRL``
      - WO

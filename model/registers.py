@@ -27,6 +27,23 @@ class Field:
     cleared: int
     name: str
     description: str
+    # Values from a later revision on: revision index and the keys it sets
+    changes: list = field(default_factory=list)
+    # A cleared value of its own, else it follows the reset value
+    cleared_given: bool = False
+
+    def at(self, revision):
+        """Reset and cleared values in the revision of this index."""
+        reset, cleared, cleared_given = self.reset, self.cleared, self.cleared_given
+        for index, values in self.changes:
+            if index > revision:
+                break
+            reset = values.get("reset", reset)
+            if "cleared" in values:
+                cleared, cleared_given = values["cleared"], True
+            elif not cleared_given:
+                cleared = reset
+        return reset, cleared
 
     @property
     def bits(self):
@@ -48,11 +65,35 @@ class Register:
     note: str
     fields: list = field(default_factory=list)
 
-    def value(self, attribute):
-        return sum(getattr(f, attribute) << f.lsb for f in self.fields)
+    def value(self, attribute, revision=0):
+        position = 0 if attribute == "reset" else 1
+        return sum(f.at(revision)[position] << f.lsb for f in self.fields)
 
     def mask(self, access):
         return sum(f.mask for f in self.fields if f.access == access)
+
+
+@dataclass
+class Idcode:
+    version: int
+    part: int
+    manufacturer: int
+    changes: list = field(default_factory=list)
+
+    def value(self, revision=0):
+        parts = {"version": self.version, "part": self.part, "manufacturer": self.manufacturer}
+        for index, values in self.changes:
+            if index <= revision:
+                parts.update(values)
+        return parts["version"] << 28 | parts["part"] << 12 | parts["manufacturer"] << 1 | 1
+
+
+@dataclass
+class RegisterMap:
+    width: int
+    revisions: list
+    idcode: Idcode
+    registers: list
 
 
 class MapError(Exception):
@@ -73,18 +114,65 @@ def parse_bits(text, width):
 def load(path):
     with open(path, "rb") as handle:
         data = tomllib.load(handle)
-    unknown = set(data) - {"width", "register"}
+    unknown = set(data) - {"width", "revisions", "idcode", "register"}
     if unknown:
         raise MapError(f"unknown keys {sorted(unknown)}")
     width = data.get("width", 32)
+    revisions = data.get("revisions", [])
+    if not revisions or not all(isinstance(name, str) for name in revisions) or len(set(revisions)) != len(revisions):
+        raise MapError("revisions must list the release names, oldest first, each once")
+    if "idcode" not in data:
+        raise MapError("no idcode table")
+    idcode = load_idcode(data["idcode"], revisions)
     registers = []
     for entry in data.get("register", []):
-        registers.append(load_register(entry, width))
+        registers.append(load_register(entry, width, revisions))
     check_layout(registers, width)
-    return width, registers
+    return RegisterMap(width, revisions, idcode, registers)
 
 
-def load_register(entry, width):
+def load_changes(label, table, keys, revisions):
+    """Read a 'from' table: values that hold from a later revision on, in revision order."""
+    if not isinstance(table, dict):
+        raise MapError(f"{label}: 'from' must be a table of revisions")
+    changes = []
+    for name, values in table.items():
+        if name not in revisions:
+            raise MapError(f"{label}: revision '{name}' is not one of {', '.join(revisions)}")
+        index = revisions.index(name)
+        if index == 0:
+            raise MapError(f"{label}: the first revision's values are the field's own")
+        if not isinstance(values, dict) or not values or set(values) - set(keys):
+            raise MapError(f"{label}: revision {name} may set only {', '.join(keys)}")
+        changes.append((index, values))
+    return sorted(changes, key=lambda change: change[0])
+
+
+def load_idcode(entry, revisions):
+    # IEEE 1149.1 layout: version [31:28], part [27:12], manufacturer [11:1], bit 0 set
+    limits = {"version": 16, "part": 1 << 16, "manufacturer": 1 << 11}
+    if set(entry) - set(limits) - {"from"}:
+        raise MapError(f"idcode: unknown keys {sorted(set(entry) - set(limits) - {'from'})}")
+    if set(limits) - set(entry):
+        raise MapError(f"idcode: missing {', '.join(sorted(set(limits) - set(entry)))}")
+    idcode = Idcode(entry["version"], entry["part"], entry["manufacturer"],
+                    load_changes("idcode", entry.get("from", {}), list(limits), revisions))
+    parts = [dict(version=idcode.version, part=idcode.part, manufacturer=idcode.manufacturer)]
+    parts += [values for _, values in idcode.changes]
+    for item in parts:
+        for key, value in item.items():
+            if not 0 <= value < limits[key]:
+                raise MapError(f"idcode: {key} {value} does not fit its field")
+        # The standard never assigns manufacturer code 0x7F
+        if item.get("manufacturer") == 0x7F:
+            raise MapError("idcode: manufacturer 0x7F is reserved by IEEE 1149.1")
+    for index, _ in idcode.changes:
+        if idcode.value(index) == idcode.value(index - 1):
+            raise MapError(f"idcode: revision {revisions[index]} repeats the value of {revisions[index - 1]}")
+    return idcode
+
+
+def load_register(entry, width, revisions):
     known = {"name", "title", "offset", "count", "index", "description", "note", "field"}
     name = entry.get("name", "")
     if set(entry) - known:
@@ -102,7 +190,7 @@ def load_register(entry, width):
     # Fields, each within the word and apart from the others
     used = 0
     for item in entry["field"]:
-        known_field = {"bits", "name", "access", "reset", "cleared", "description"}
+        known_field = {"bits", "name", "access", "reset", "cleared", "description", "from"}
         if set(item) - known_field:
             raise MapError(f"{name}: unknown field keys {sorted(set(item) - known_field)}")
         msb, lsb = parse_bits(item["bits"], width)
@@ -113,10 +201,19 @@ def load_register(entry, width):
             raise MapError(f"{name}[{item['bits']}]: a write-only field has no reset value")
         reset = item.get("reset", 0)
         cleared = item.get("cleared", reset)
+        label = f"{name}[{item['bits']}]"
+        changes = load_changes(label, item.get("from", {}), ["reset", "cleared"], revisions)
+        if access == "WO" and changes:
+            raise MapError(f"{label}: a write-only field has no reset value")
         limit = 1 << (msb - lsb + 1)
-        if not (0 <= reset < limit and 0 <= cleared < limit):
-            raise MapError(f"{name}[{item['bits']}]: reset value does not fit the field")
-        new = Field(msb, lsb, access, reset, cleared, item.get("name", ""), item.get("description", ""))
+        for value in [reset, cleared] + [value for _, values in changes for value in values.values()]:
+            if not 0 <= value < limit:
+                raise MapError(f"{label}: reset value does not fit the field")
+        new = Field(msb, lsb, access, reset, cleared, item.get("name", ""), item.get("description", ""), changes,
+                    "cleared" in item)
+        for index, _ in changes:
+            if new.at(index) == new.at(index - 1):
+                raise MapError(f"{label}: revision {revisions[index]} repeats the values of {revisions[index - 1]}")
         if used & new.mask:
             raise MapError(f"{name}[{item['bits']}]: overlaps another field")
         used |= new.mask
@@ -148,14 +245,34 @@ def access_text(register):
     return ", ".join([common] + others)
 
 
-def reset_text(register):
-    if all(f.access == "WO" for f in register.fields):
-        return ""
-    value = register.value("reset")
+def value_text(value):
     return "0" if value == 0 else f"0x{value:08X}"
 
 
-def fields_text(register):
+def reset_text(register, revisions):
+    if all(f.access == "WO" for f in register.fields):
+        return ""
+    values = [register.value("reset", index) for index in range(len(revisions))]
+    if len(set(values)) == 1:
+        return value_text(values[0])
+
+    # Each value with the revision that it starts from
+    parts = [f"{value_text(values[0])} in {revisions[0]}"]
+    for index in range(1, len(revisions)):
+        if values[index] != values[index - 1]:
+            parts.append(f"{value_text(values[index])} from {revisions[index]}")
+    return ", ".join(parts)
+
+
+def change_text(item, revisions):
+    notes = []
+    for index, values in item.changes:
+        if "reset" in values:
+            notes.append(f"reset {values['reset']} from {revisions[index]}")
+    return f" ({', '.join(notes)})" if notes else ""
+
+
+def fields_text(register, revisions):
     if register.description:
         text = register.description
     else:
@@ -170,7 +287,7 @@ def fields_text(register):
                     label += f": {item.description}"
             elif item.description:
                 label += f"{GLUE}{item.description}"
-            parts.append(label)
+            parts.append(label + change_text(item, revisions))
         text = "; ".join(parts)
     if register.note:
         text += f". {register.note}"
@@ -202,12 +319,12 @@ def cell(first, text):
     return [line.replace(GLUE, " ") for line in lines]
 
 
-def render_table(width, registers):
-    stride = width // 8
+def render_table(regmap):
+    stride = regmap.width // 8
     rows = [["Offset", "Name", "Access", "Reset", "Fields"]]
-    for register in registers:
+    for register in regmap.registers:
         rows.append([offset_text(register, stride), name_text(register), access_text(register),
-                     reset_text(register), fields_text(register)])
+                     reset_text(register, regmap.revisions), fields_text(register, regmap.revisions)])
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in rows:
         for column, text in enumerate(row):
@@ -239,12 +356,19 @@ def find_table(text):
 
 # Testbench package
 
-def render_package(width, registers, source):
+def render_package(regmap, revision, source):
+    width = regmap.width
+    registers = regmap.registers
     stride = width // 8
     lines = [
         "// Register map of the bus slave",
-        f"// Generated by model/registers.py from {source}, do not edit",
+        f"// Generated by model/registers.py from {source} for release {regmap.revisions[revision]}, do not edit",
         "package xpic_regmap_pkg;",
+        "",
+        f"  localparam string REVISION = \"{regmap.revisions[revision]}\";",
+        "",
+        "  // IDCODE data register of the TAP",
+        f"  localparam bit [31:0] IDCODE = 32'h{regmap.idcode.value(revision):08X};",
         "",
         "  // A register, or an array of equal ones, with each access type's bits",
         "  typedef struct packed {",
@@ -267,7 +391,7 @@ def render_package(width, registers, source):
     digits = width // 4
     for number, register in enumerate(registers):
         values = [f"16'h{register.offset:04X}", f"16'd{register.count}"]
-        values += [f"{width}'h{register.value(kind):0{digits}X}" for kind in ("reset", "cleared")]
+        values += [f"{width}'h{register.value(kind, revision):0{digits}X}" for kind in ("reset", "cleared")]
         values += [f"{width}'h{register.mask(kind):0{digits}X}" for kind in ACCESS_TYPES]
         comma = "," if number < len(registers) - 1 else ""
         lines.append(f"    '{{{', '.join(values)}}}{comma}  // {register.name}")
@@ -278,7 +402,7 @@ def render_package(width, registers, source):
     for register in registers:
         lines.append(f"  localparam bit [15:0] REG_{register.name} = 16'h{register.offset:04X};")
         lines.append(f"  localparam bit [{width - 1}:0] REG_{register.name}_RESET = "
-                     f"{width}'h{register.value('reset'):0{digits}X};")
+                     f"{width}'h{register.value('reset', revision):0{digits}X};")
     lines += ["", "endpackage"]
     return "\n".join(lines) + "\n"
 
@@ -301,6 +425,7 @@ def main():
     parser.add_argument("--source", default="doc/registers.toml")
     parser.add_argument("--doc", default="doc/interface.rst")
     parser.add_argument("--package", default="tb/xpic_regmap_pkg.sv")
+    parser.add_argument("--revision", help="release whose package to render or check (default: the first listed)")
     arguments = parser.parse_args()
     source = ROOT / arguments.source
     doc = ROOT / arguments.doc
@@ -308,16 +433,22 @@ def main():
 
     # Read and check the source
     try:
-        width, registers = load(source)
+        regmap = load(source)
     except (MapError, KeyError, tomllib.TOMLDecodeError, OSError) as error:
         print(f"registers: FAIL {arguments.source}: {error}")
         return 1
-    words = sum(register.count for register in registers)
-    print(f"registers: {len(registers)} registers, {words} words, from {arguments.source}")
+    revision_name = arguments.revision or regmap.revisions[0]
+    if revision_name not in regmap.revisions:
+        print(f"registers: FAIL revision {revision_name} is not one of {', '.join(regmap.revisions)}")
+        return 1
+    revision = regmap.revisions.index(revision_name)
+    words = sum(register.count for register in regmap.registers)
+    print(f"registers: {len(regmap.registers)} registers, {words} words, from {arguments.source}, "
+          f"package of release {revision_name}, IDCODE 0x{regmap.idcode.value(revision):08X}")
 
     # Render the interface table and the package
-    table = render_table(width, registers)
-    package_text = render_package(width, registers, arguments.source)
+    table = render_table(regmap)
+    package_text = render_package(regmap, revision, arguments.source)
     try:
         doc_text = doc.read_text()
         start, end = find_table(doc_text)

@@ -307,6 +307,72 @@ package xpic_bench_pkg;
     endtask
   endclass
 
+  // TAP controller states of IEEE 1149.1
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPDATE_IR : SHIFT_IR;
+      default: return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // TAP instruction codes
+  localparam bit [3:0] CODE_IDCODE = 4'b0001;
+  localparam bit [3:0] CODE_SCAN_MODE = 4'b1000;
+  localparam bit [3:0] CODE_MBIST_CTRL = 4'b1001;
+  localparam bit [3:0] CODE_MBIST_STATUS = 4'b1010;
+  localparam bit [3:0] CODE_BYPASS = 4'b1111;
+
+  // Codes with side effects beyond their data register, which the TAP walk never selects
+  function automatic bit tap_private(bit [3:0] code);
+    return code == CODE_SCAN_MODE || code == CODE_MBIST_CTRL || code == CODE_MBIST_STATUS;
+  endfunction
+
+  // The TAP as its ports show it: state, instruction, and the instruction and data shift registers.
+  // The data register is IDCODE's 32 bits, else one bypass bit; a private code counts as bypass.
+  typedef struct {
+    tap_state_t state;
+    bit [3:0] instruction;
+    bit [3:0] ir;
+    bit [31:0] dr;
+  } tap_view_t;
+
+  // One TCK cycle: TDO as driven in the state, then the rising edge with TMS and TDI
+  function automatic tap_view_t tap_clock(tap_view_t view, bit tms, bit tdi, output bit tdo);
+    tap_view_t next;
+    next = view;
+    tdo = (view.state == SHIFT_IR) ? view.ir[0] : (view.state == SHIFT_DR) ? view.dr[0] : 1'b0;
+    case (view.state)
+      TEST_LOGIC_RESET: next.instruction = CODE_IDCODE;
+      CAPTURE_IR: next.ir = 4'b0001;
+      SHIFT_IR: next.ir = {tdi, view.ir[3:1]};
+      UPDATE_IR: next.instruction = view.ir;
+      CAPTURE_DR: next.dr = (view.instruction == CODE_IDCODE) ? IDCODE : 32'h0;
+      SHIFT_DR: next.dr = (view.instruction == CODE_IDCODE) ? {tdi, view.dr[31:1]} : {31'h0, tdi};
+      default: ;
+    endcase
+    next.state = tap_next(view.state, tms);
+    return next;
+  endfunction
+
   // Channel signal: tones, noise and cross-polar coupling
   class channel_source;
     longint index = 0;
@@ -483,6 +549,8 @@ package xpic_bench_pkg;
         end
         hypotheses[c].delete();
         fresh = new();
+        fresh.step = REG_CHAN_CFG_RESET[3:0];
+        fresh.freeze = REG_CHAN_CFG_RESET[8];
         hypotheses[c].push_back(fresh);
         events[c].delete();
       end

@@ -183,33 +183,7 @@ module xpic_tb;
   end
 
   // TAP state as the port sees it
-  typedef enum int {
-    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
-    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
-  } tap_state_t;
-
   tap_state_t tap_state = TEST_LOGIC_RESET;
-
-  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
-    case (state)
-      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE: return tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_DR: return tms ? SELECT_IR : CAPTURE_DR;
-      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR: return tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR: return tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR: return tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_IR: return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR: return tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR: return tms ? UPDATE_IR : SHIFT_IR;
-      default: return tms ? SELECT_DR : RUN_TEST_IDLE;
-    endcase
-  endfunction
 
   // Check that TDO is 0 outside the shift states. A test that releases TRST on a TCK edge
   // with TMS low sets tap_state_unknown, because the design and this copy may then take

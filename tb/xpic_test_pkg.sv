@@ -620,8 +620,8 @@ package xpic_test_pkg;
       if (!error && (re != 0 || im != 0)) fail($sformatf("resets: weight read after core reset gave (%0d, %0d)", re, im));
       note($sformatf("resets: weight read during the clear got %s after %0d cycles of in_ready low", error ? "ERROR" : "OKAY", stream.release_cycles));
       wait_ready("resets");
-      bus.expect_read(REG_CHAN_CFG + 16'd12, 32'h10F, 32'h4, "resets: CHAN_CFG[3] after core reset, pending write not replayed");
-      bus.expect_read(REG_CHAN_CFG, 32'h10F, 32'h4, "resets: CHAN_CFG[0] reset value");
+      bus.expect_read(REG_CHAN_CFG + 16'd12, 32'h10F, REG_CHAN_CFG_RESET, "resets: CHAN_CFG[3] after core reset, pending write not replayed");
+      bus.expect_read(REG_CHAN_CFG, 32'h10F, REG_CHAN_CFG_RESET, "resets: CHAN_CFG[0] reset value");
       bus.expect_read(REG_MBIST_STATUS, 32'h3FFF_000F, 32'h0, "resets: no MBIST run from the write during reset");
       bus.expect_read(REG_ERRORS, 32'h3, 32'h0, "resets: ERRORS after core reset");
       score.expect_short = 0;
@@ -694,7 +694,7 @@ package xpic_test_pkg;
         begin
           jtag.move(1'b0);
           jtag.shift_dr('0, 32, tdo);
-          if (tdo[31:0] != 32'h1000_0001) fail($sformatf("resets: IDCODE after TAP reset is 0x%08h", tdo[31:0]));
+          if (tdo[31:0] != IDCODE) fail($sformatf("resets: IDCODE after TAP reset is 0x%08h", tdo[31:0]));
         end
         begin
           bus.expect_read(REG_ID, 32'hFFFF_FFFF, REG_ID_RESET, "resets: ID read right after TAP reset");
@@ -832,7 +832,7 @@ package xpic_test_pkg;
       bus.expect_read(REG_ERRORS, 32'h3, 32'h0, "registers: ERRORS");
       bus.expect_read(REG_IRQ_ENABLE, 32'h3, 32'h0, "registers: IRQ_ENABLE");
       bus.expect_read(REG_IRQ_STATUS, 32'h3, 32'h0, "registers: IRQ_STATUS");
-      for (int c = 0; c < 8; c++) bus.expect_read(REG_CHAN_CFG + 16'(4 * c), 32'h10F, 32'h4, $sformatf("registers: CHAN_CFG[%0d]", c));
+      for (int c = 0; c < 8; c++) bus.expect_read(REG_CHAN_CFG + 16'(4 * c), 32'h10F, REG_CHAN_CFG_RESET, $sformatf("registers: CHAN_CFG[%0d]", c));
       bus.expect_read(REG_MBIST_STATUS, 32'h3FFF_000F, 32'h0, "registers: MBIST_STATUS");
       for (int m = 0; m < 14; m++) bus.expect_read(REG_MBIST_FAIL + 16'(4 * m), 32'h8000_01FF, 32'h0, $sformatf("registers: MBIST_FAIL[%0d]", m));
       for (int i = 0; i < 12; i++) begin
@@ -1449,12 +1449,12 @@ package xpic_test_pkg;
       note("tap: IDCODE after reset");
       jtag.hard_reset(2);
       jtag.shift_dr('0, 32, tdo);
-      if (tdo[31:0] != 32'h1000_0001) fail($sformatf("tap: IDCODE after TRST is 0x%08h", tdo[31:0]));
+      if (tdo[31:0] != IDCODE) fail($sformatf("tap: IDCODE after TRST is 0x%08h", tdo[31:0]));
       jtag.shift_dr('0, 32, tdo, 13);
-      if (tdo[31:0] != 32'h1000_0001) fail($sformatf("tap: IDCODE with a pause is 0x%08h", tdo[31:0]));
+      if (tdo[31:0] != IDCODE) fail($sformatf("tap: IDCODE with a pause is 0x%08h", tdo[31:0]));
       jtag.instruction(4'b0001, "IDCODE");
       jtag.shift_dr({224'h0, 32'hDEAD_BEEF}, 64, tdo);
-      if (tdo[31:0] != 32'h1000_0001 || tdo[63:32] != 32'hDEAD_BEEF)
+      if (tdo[31:0] != IDCODE || tdo[63:32] != 32'hDEAD_BEEF)
         fail($sformatf("tap: IDCODE register shifted out 0x%016h", tdo[63:0]));
 
       note("tap: BYPASS and unused codes");
@@ -1478,7 +1478,7 @@ package xpic_test_pkg;
       wait_core(50);
       jtag.hard_reset(2);
       jtag.shift_dr('0, 32, tdo);
-      if (tdo[31:0] != 32'h1000_0001) fail("tap: instruction not IDCODE after TRST");
+      if (tdo[31:0] != IDCODE) fail("tap: instruction not IDCODE after TRST");
 
       // Reset the core and the bus, because a shift leaves their state undefined
       note("tap: core and fabric resets after leaving SCAN_MODE, scan_enable still high");
@@ -1532,7 +1532,7 @@ package xpic_test_pkg;
       jtag.instruction(4'b1111, "BYPASS");
       jtag.logic_reset();
       jtag.shift_dr('0, 32, tdo);
-      if (tdo[31:0] != 32'h1000_0001) fail("tap: instruction not IDCODE after Test-Logic-Reset");
+      if (tdo[31:0] != IDCODE) fail("tap: instruction not IDCODE after Test-Logic-Reset");
 
       note("tap: traffic after the MBIST run");
       for (int c = 0; c < 8; c++) stream.queue_burst(c, source);
@@ -1609,7 +1609,7 @@ package xpic_test_pkg;
       jtag.move(1'b1);
       jtag.move(1'b0);
       jtag.shift_dr('0, 32, tdo);
-      stayed = tdo[31:0] == 32'h1000_0001;
+      stayed = tdo[31:0] == IDCODE;
       if (!stayed && tdo[31:0] != 32'h0)
         fail($sformatf("trst: probe after a release at %.1f ns shifted 0x%08h, neither IDCODE nor 0", offset, tdo[31:0]));
       tap_state_unknown = 0;
@@ -1631,7 +1631,7 @@ package xpic_test_pkg;
       foreach (offsets[i]) begin
         trst_release(offsets[i], 1'b1, stayed, idcode);
         if (!stayed) fail($sformatf("trst: TMS high, release at %.1f ns from the edge left Test-Logic-Reset", offsets[i]));
-        if (idcode != 32'h1000_0001) fail($sformatf("trst: TMS high, release at %.1f ns, IDCODE read 0x%08h", offsets[i], idcode));
+        if (idcode != IDCODE) fail($sformatf("trst: TMS high, release at %.1f ns, IDCODE read 0x%08h", offsets[i], idcode));
       end
       note($sformatf("trst: %0d releases with TMS high stayed in Test-Logic-Reset with IDCODE", $size(offsets)));
 
@@ -1641,7 +1641,7 @@ package xpic_test_pkg;
       taken = 0;
       foreach (offsets[i]) begin
         trst_release(offsets[i], 1'b0, stayed, idcode);
-        if (idcode != 32'h1000_0001) fail($sformatf("trst: TMS low, release at %.1f ns, IDCODE read 0x%08h", offsets[i], idcode));
+        if (idcode != IDCODE) fail($sformatf("trst: TMS low, release at %.1f ns, IDCODE read 0x%08h", offsets[i], idcode));
         if (offsets[i] < -0.05 && stayed)
           fail($sformatf("trst: TMS low, release %.1f ns before the edge, the edge did not move to Run-Test/Idle", -offsets[i]));
         else if (offsets[i] > 0.05 && !stayed)
@@ -1652,6 +1652,259 @@ package xpic_test_pkg;
       end
       note($sformatf("trst: %0d of %0d releases with TMS low moved to Run-Test/Idle at the edge, IDCODE selected after each",
                      taken, $size(offsets)));
+    endtask
+
+    // TAP walk: every state and both TMS values from each, judged at TDO against the bench's model
+
+    localparam int SIGNATURE_MAX = 8;
+    tap_view_t walk_view;
+    bit walk_tdi[];
+    bit walk_last_tdo;
+    int walk_steps = 0;
+    int walk_taken[16][2];
+    int walk_checked = 0;
+    int walk_alike = 0;
+    string walk_context = "";
+
+    // TDI of a walk step: the stream's bit, held at 0 where a 1 would put a private code into the IR
+    function bit walk_input(tap_view_t view, int step);
+      bit tdi;
+      tdi = walk_tdi[step % walk_tdi.size()];
+      if (view.state == SHIFT_IR && tdi && tap_private({1'b1, view.ir[3:1]})) tdi = 1'b0;
+      return tdi;
+    endfunction
+
+    // One TCK cycle with TDO compared against the model; a tdi_value of 0 or 1 replaces the stream's bit
+    task walk_step(bit tms, int tdi_value = -1);
+      tap_view_t from;
+      bit tdi, expected;
+      from = walk_view;
+      tdi = (tdi_value >= 0) ? tdi_value[0] : walk_input(walk_view, walk_steps);
+      jtag.step(tms, tdi, walk_last_tdo);
+      walk_taken[int'(from.state)][tms]++;
+      walk_view = tap_clock(walk_view, tms, tdi, expected);
+      walk_steps++;
+      if (walk_last_tdo != expected)
+        fail($sformatf("tap_walk: TDO %b at step %0d, expected %b in %s (%s)", walk_last_tdo, walk_steps, expected,
+                       from.state.name(), walk_context));
+    endtask
+
+    // TMS values of a shortest way between two states
+    function void tap_path(tap_state_t from, tap_state_t to, output bit path[$]);
+      int previous[16];
+      bit via[16];
+      tap_state_t pending[$];
+      tap_state_t state, next;
+      path.delete();
+      foreach (previous[s]) previous[s] = -1;
+      previous[from] = from;
+      pending.push_back(from);
+      while (pending.size() > 0 && previous[to] < 0) begin
+        state = pending.pop_front();
+        for (int tms = 0; tms < 2; tms++) begin
+          next = tap_next(state, tms[0]);
+          if (previous[next] < 0) begin
+            previous[next] = state;
+            via[next] = tms[0];
+            pending.push_back(next);
+          end
+        end
+      end
+      for (state = to; state != from; state = tap_state_t'(previous[state])) path.push_front(via[state]);
+    endfunction
+
+    task walk_to(tap_state_t state);
+      bit path[$];
+      tap_path(walk_view.state, state, path);
+      foreach (path[i]) walk_step(path[i]);
+    endtask
+
+    // Shortest TMS sequence after which the predicted TDO tells the expected state apart from the most
+    // other states with the same registers, and with first set, from the state that the other TMS value
+    // leads to and from the state left before all others. One sequence can't always do both: after
+    // Test-Logic-Reset with TMS 1, TMS 0 first merges Run-Test/Idle into the path and TMS 1 first
+    // merges Select-IR. Some states always stay alike: Run-Test/Idle and Update-DR for every code the
+    // walk selects, and Update-IR with them where the instruction shift register holds the current
+    // instruction.
+    function void walk_signature(tap_state_t left, tap_state_t other_way, bit first,
+                                 output bit [SIGNATURE_MAX-1:0] signature, output int length, output int alike);
+      tap_view_t view;
+      bit [SIGNATURE_MAX-1:0] tdi, expected_trace, trace;
+      bit tdo;
+      int count, cost, best;
+      signature = '0;
+      length = 0;
+      alike = 16;
+      best = 3 * 16;
+      for (int size = 1; size <= SIGNATURE_MAX && best > 0; size++) begin
+        for (int code = 0; code < (1 << size) && best > 0; code++) begin
+          // Trace of the expected state
+          view = walk_view;
+          tdi = '0;
+          expected_trace = '0;
+          for (int i = 0; i < size; i++) begin
+            tdi[i] = walk_input(view, walk_steps + i);
+            view = tap_clock(view, code[i], tdi[i], tdo);
+            expected_trace[i] = tdo;
+          end
+
+          // Traces from every other state with the same registers and inputs
+          count = 0;
+          cost = 0;
+          for (int other = 0; other < 16; other++) begin
+            if (other == int'(walk_view.state)) continue;
+            view = walk_view;
+            view.state = tap_state_t'(other);
+            trace = '0;
+            for (int i = 0; i < size; i++) begin
+              view = tap_clock(view, code[i], tdi[i], tdo);
+              trace[i] = tdo;
+            end
+            if (trace == expected_trace) begin
+              count++;
+              cost += (first && (other == int'(left) || other == int'(other_way))) ? 16 : 1;
+            end
+          end
+          if (cost < best) begin
+            best = cost;
+            alike = count;
+            length = size;
+            signature = SIGNATURE_MAX'(code);
+          end
+        end
+      end
+    endfunction
+
+    // Confirm the state that the last step reached from a state left with a TMS value
+    task walk_identify(tap_state_t left, bit tms, bit first);
+      bit [SIGNATURE_MAX-1:0] signature;
+      int length, alike;
+      walk_signature(left, tap_next(left, !tms), first, signature, length, alike);
+      walk_checked++;
+      walk_alike += alike;
+      for (int i = 0; i < length; i++) walk_step(signature[i]);
+    endtask
+
+    // Pulse TRST with TMS high, between two falling edges of TCK
+    task walk_trst();
+      @(negedge port.tap_tck);
+      #7.1;
+      jtag.port.trst_n = 1'b0;
+      jtag.port.tms = 1'b1;
+      @(negedge port.tap_tck);
+      #3.3;
+      jtag.port.trst_n = 1'b1;
+      walk_view.state = TEST_LOGIC_RESET;
+      walk_view.instruction = CODE_IDCODE;
+    endtask
+
+    // Outside the IR column the instruction shift register holds the current instruction, unless
+    // Test-Logic-Reset has selected IDCODE since. Load BYPASS and pass Test-Logic-Reset, so that a
+    // wrong step into Update-IR selects BYPASS and shows at the next data register capture.
+    task walk_apart();
+      walk_to(SHIFT_IR);
+      for (int i = 0; i < 4; i++) walk_step(i == 3, CODE_BYPASS[i]);
+      walk_to(TEST_LOGIC_RESET);
+    endtask
+
+    // Take every transition, each followed by a sequence that confirms where it led. With apart set,
+    // the registers are set apart before each transition outside the IR column, and the sequence
+    // tells the nearest states apart first.
+    task walk_transitions(tap_state_t order[$], bit apart);
+      foreach (order[i]) begin
+        for (int tms = 0; tms < 2; tms++) begin
+          walk_context = $sformatf("before %s with TMS %0d", order[i].name(), tms);
+          if (apart && order[i] <= UPDATE_DR) walk_apart();
+          walk_to(order[i]);
+          walk_context = $sformatf("after %s with TMS %0d", order[i].name(), tms);
+          walk_step(tms[0]);
+          walk_identify(order[i], tms[0], apart);
+        end
+      end
+    endtask
+
+    // Shift bits through the selected register from its shift state, with a pause after the first few
+    task walk_shift(bit [63:0] data, int length, int pause_after, output bit [63:0] shifted);
+      shifted = '0;
+      for (int i = 0; i < length; i++) begin
+        walk_step(i == length - 1 || i == pause_after - 1, data[i]);
+        shifted[i] = walk_last_tdo;
+        if (i == pause_after - 1) begin
+          walk_step(1'b0);
+          walk_step(1'b0);
+          walk_step(1'b1);
+          walk_step(1'b0);
+        end
+      end
+    endtask
+
+    task test_tap_walk();
+      tap_state_t order[$];
+      bit [63:0] shifted;
+      int fewest;
+      watchdog_cycles = 30000;
+      start_up();
+
+      // TDI stream of a prime length, so that it does not line up with the walk's repeats
+      walk_tdi = new[997];
+      foreach (walk_tdi[i]) walk_tdi[i] = 1'($urandom_range(1));
+      foreach (walk_taken[s, t]) walk_taken[s][t] = 0;
+
+      // Start from TRST and capture both registers, so that their contents are known
+      note("tap_walk: TRST, then both registers captured");
+      walk_context = "start";
+      walk_trst();
+      walk_view.ir = '0;
+      walk_view.dr = '0;
+      walk_to(CAPTURE_DR);
+      walk_to(CAPTURE_IR);
+      walk_to(RUN_TEST_IDLE);
+
+      note("tap_walk: every transition with the registers as the walk leaves them");
+      for (int s = 0; s < 16; s++) order.push_back(tap_state_t'(s));
+      walk_transitions(order, 0);
+      note("tap_walk: every transition again, with IDCODE selected and BYPASS in the instruction shift register");
+      walk_transitions(order, 1);
+
+      note("tap_walk: TRST in every state");
+      foreach (order[i]) begin
+        walk_to(order[i]);
+        walk_context = $sformatf("TRST in %s", order[i].name());
+        walk_trst();
+        walk_identify(TEST_LOGIC_RESET, 1'b1, 1'b0);
+      end
+
+      // Instruction register: capture pattern, length, and a pause that keeps its contents
+      note("tap_walk: instruction register, BYPASS and IDCODE lengths");
+      walk_context = "instruction register";
+      walk_to(SHIFT_IR);
+      walk_shift(64'b1111_0110, 8, 3, shifted);
+      if (shifted[7:0] != 8'b0110_0001)
+        fail($sformatf("tap_walk: Shift-IR gave %b (first bit right), expected the capture 0001 and then its input four bits later", shifted[7:0]));
+      walk_step(1'b1);
+      walk_context = "BYPASS";
+      walk_to(SHIFT_DR);
+      walk_shift(64'b10_1101, 6, 2, shifted);
+      if (shifted[5:0] != 6'b01_1010) fail($sformatf("tap_walk: BYPASS shifted %b, expected a captured 0 and then its input one bit later", shifted[5:0]));
+      walk_step(1'b1);
+      walk_context = "IDCODE";
+      walk_to(SHIFT_IR);
+      walk_shift({60'h0, CODE_IDCODE}, 4, 0, shifted);
+      walk_step(1'b1);
+      walk_to(SHIFT_DR);
+      walk_shift(64'hA5, 40, 16, shifted);
+      if (shifted[39:0] != {8'hA5, IDCODE})
+        fail($sformatf("tap_walk: IDCODE register shifted 0x%010h, expected 0x%08h and then its input 32 bits later", shifted[39:0], IDCODE));
+      walk_to(RUN_TEST_IDLE);
+
+      // Every state left both ways
+      fewest = walk_steps;
+      foreach (walk_taken[s, t]) begin
+        if (walk_taken[s][t] == 0) fail($sformatf("tap_walk: the walk never left %s with TMS %0d", order[s].name(), t));
+        if (walk_taken[s][t] < fewest) fewest = walk_taken[s][t];
+      end
+      note($sformatf("tap_walk: %0d TCK cycles, every transition taken at least %0d times, %0d states confirmed, %0d other states alike in all",
+                     walk_steps, fewest, walk_checked, walk_alike));
     endtask
 
     // Register map checks, driven by the generated map
@@ -2180,7 +2433,7 @@ package xpic_test_pkg;
           first = i + 1;
         end
       end
-      note($sformatf("run: test %s, seed %0d", list, seed));
+      note($sformatf("run: test %s, seed %0d, register map of release %s", list, seed, REVISION));
       fork
         stream.run();
         watchdog();
@@ -2208,6 +2461,7 @@ package xpic_test_pkg;
         "arith": test_arith();
         "vectors": test_vectors();
         "trst": test_trst();
+        "tap_walk": test_tap_walk();
         "regmap": test_regmap();
         default: fail($sformatf("run: unknown test %s", test));
       endcase
