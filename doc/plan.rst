@@ -563,6 +563,9 @@ step 4, not frozen) when it is created. ``process_burst(channel, samples)``
 takes the 64 samples of a burst as (H I, H Q, V I, V Q), returns the 64
 output samples in the same form, and updates the overlap buffer and weights
 of the channel. ``discard_burst`` applies a short burst to the overlap buffer.
+The model's reset state is that of release 1.0. The testbench's own channel
+model takes the reset values of step and freeze from the register package of
+the release that it is built for, so in release 1.1 it starts frozen.
 
 Every frame is kept in place as in a bank pair, so the value at index p is
 point p. A function set as ``probe`` on the object receives both

@@ -157,8 +157,9 @@ final-netsim: build/final/xpic.v build/final/xpic_chains.txt
 	    NETSIM_DIR=build/netsim_final
 
 # Sign-off: timing and limits alone between layouts, power and IR drop over the MBIST run, and the whole
-# run on the final layout. The MBIST run is held to the specification's 1.6% for the workload, which is
-# tighter than the 2% allowed during MBIST.
+# run on the final layout, with the full equivalence proof of the final netlist. The MBIST run is held to
+# the specification's 1.6% for the workload, which is tighter than the 2% allowed during MBIST. Release 1.1
+# is then built on release 1.0's database and signed off.
 signoff-slack: build/final/xpic.def
 	signoff run signoff/xpic.toml --only slack,electrical --out build/signoff/slack -j $(THREADS)
 signoff-mbist: $(VIEWS)

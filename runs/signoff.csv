@@ -16,3 +16,20 @@ xpic,setup_slack_ns,0.387316
 xpic,synth_cells,43771
 xpic,timed_endpoints,66278
 xpic,wire_length_um,4.66144e+06
+xpic_1_1,bench_block_cycles,906
+xpic_1_1,bench_latency_cycles,2942
+xpic_1_1,bench_mbist_end_ns,114128
+xpic_1_1,bench_mbist_start_ns,76519
+xpic_1_1,cell_area_um2,963889
+xpic_1_1,core_area_um2,4.09805e+06
+xpic_1_1,die_area_um2,4.36454e+06
+xpic_1_1,excepted_endpoints,1828
+xpic_1_1,exceptions,27
+xpic_1_1,hold_slack_ns,0.077976
+xpic_1_1,max_delays_ns,27.353
+xpic_1_1,period_ns,7.353
+xpic_1_1,power_mw,116.792
+xpic_1_1,setup_slack_ns,0.387352
+xpic_1_1,synth_cells,43687
+xpic_1_1,timed_endpoints,66278
+xpic_1_1,wire_length_um,4.66225e+06
