@@ -246,9 +246,10 @@ plan.
        equivalence proofs of the 1.1 netlist, the netlist simulations and the
        ECO's own sign-off configuration.
      - Testbench test ``freeze`` of the 1.1 bench; ``make v1_1-equivalence``
-       (the equivalence tool compares ``tap_tdo`` in every instruction, so
-       the miswiring case fails it) and the sign-off's equiv check;
-       ``make v1_1-netsim v1_1-sdf-sim``; run record Release 1.1 ECO.
+       and the sign-off's equiv check; ``make v1_1-equivalence-bad``, which
+       wires the miswiring case into a copy of the 1.1 netlist and fails at
+       ``tap_tdo`` and ``data_shift[29]``; ``make v1_1-netsim v1_1-sdf-sim``;
+       run record Release 1.1 ECO.
    * - R5-2
      - medium
      - A frozen channel's weight pass still writes each weight back. If a

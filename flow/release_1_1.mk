@@ -124,5 +124,15 @@ v1_1-equivalence: $(V11)/final/xpic.odb $(V11)/synth/xpic.v
 	    EQUIVALENCE_STAGES=$(V11)/synth/stages EQUIVALENCE_DIR=build/equivalence_final_v1_1
 
 # Sign-off of release 1.1, after its views, own checks, netlist simulations and equivalence proof
-v1_1-signoff: v1_1-views v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence
+v1_1-signoff: v1_1-views v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence v1_1-equivalence-bad
 	signoff run signoff/xpic_1_1.toml -j $(THREADS)
+
+# Show that the proof fails on a miswired spare: bit 29's second NAND2 takes both inputs from the first
+V11_BAD_DIR := build/equivalence_final_v1_1_bad
+.PHONY: v1_1-equivalence-bad
+v1_1-equivalence-bad: $(V11)/final/xpic.odb $(V11)/synth/xpic.v
+	$(call equivalence_final_inputs,$(V11)/final/xpic.odb,$(V11_RTL),$(V11)/synth/stages,$(V11_BAD_DIR),$@)
+	@tclsh tests/cases/connect_pin.tcl $(V11_BAD_DIR)/in/netlist.v spare_core_2_nand_1 A eco_idcode_capture_n \
+	    $(V11_BAD_DIR)/in/netlist.v
+	$(call equivalence_final_run,$(V11_BAD_DIR),$@)
+	$(call equivalence_final_must_fail,$(V11_BAD_DIR),$@,u_tap.data_shift[29])
