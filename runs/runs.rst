@@ -7,7 +7,8 @@ hold after the tree is at the fast corner. Overflow is the global router's
 total. Sign-off rows give the sign-off's own figures. ``runs/signoff.csv`` is
 generated: ``signoff run signoff/xpic.toml --record`` wrote it in sign-off
 run 8 (run record Closure), and every later whole run is held to within 2%
-of it. Run 6 wrote the one before.
+of it. Run 6 wrote the one before. Sign-off run 11, on release 1.1, wrote
+the rows of ``xpic_1_1`` (run record Release 1.1 ECO).
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +142,24 @@ of it. Run 6 wrote the one before.
    * - release run 10, ``--release``
      - debbc64
      - release bars, SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 963,889
+   * - release 1.1 ECO, sign-off run 11 (``--record``)
+     - 3f0dd82 (build inputs of 2377d7f)
+     - metal-only ECO on the 1.0 database, SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 963,889
+   * - sign-off run 12, ``make signoff`` from empty, both releases
+     - 2377d7f
+     - 1.0 and 1.1 sign-off, SIGNOFF PASS for each
      - +0.387
      - 0
      - +0.078

@@ -18,17 +18,25 @@ each pair's wrappers in the channel between its two macros, and the logic in
 the central region. [doc/xpic_units.png](doc/xpic_units.png) shows the same
 layout's placed cells coloured by unit, the spare cells included.
 
-**Status: Release 1.0, commit debbc64.** Sign-off run 8 of the routed
-layout gave SIGNOFF PASS, with 30 checks passed, the locked limits and their
-die goal included, and frozen, levels, faults and record not applicable. Its
-figures come from the layout that the scripts of commit 016f178 build; no
-later commit changes an input of the build. A clean clone of debbc64 with an
-empty build folder rebuilt the same layout and figures with `make signoff`
-(sign-off run 9, SIGNOFF PASS, 31 passed, the record check included), and
-`signoff run signoff/xpic.toml --release` held every release bar (sign-off
-run 10, SIGNOFF PASS), as [runs/release.rst](runs/release.rst) records. The
-release notes ([doc/release.rst](doc/release.rst)) list the hand-off set,
-the figures and what stays open.
+**Status: Release 1.1, the commit that first carries its release notes, and
+Release 1.0, commit debbc64.** Both are signed off.
+
+Release 1.1 is a metal-only ECO on the routed database of release 1.0:
+after a core reset every channel starts frozen (`CHAN_CFG.freeze = 1`), and
+the IDCODE reads `0x20000001`. Its figures come from sign-off run 11 on the
+layout that the scripts of commit 2377d7f build: SIGNOFF PASS, 31 checks
+passed, the frozen check and the ECO's goals included (no cell added,
+removed, moved or resized, 35 nets routed again). The
+release notes ([doc/release_1_1.rst](doc/release_1_1.rst)) and the run record
+[runs/eco_1_1.rst](runs/eco_1_1.rst) give the masks that change, the spares
+taken, the figures and what stays open.
+
+Release 1.0's figures come from sign-off run 8 on the layout that the scripts
+of commit 016f178 build, and a clean clone of debbc64 rebuilt them (sign-off
+runs 9 and 10, [runs/release.rst](runs/release.rst)). No later commit changes
+an input of its build: `make` still rebuilds the 1.0 database, the 1.1 ECO
+is a script on it, and the RTL and bench changes of 1.1 are patches in
+`eco/`. The table below gives release 1.0's figures; those of 1.1 follow it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -52,6 +60,21 @@ the figures and what stays open.
 | Coverage | 90% of lines and branches | 99.18% and 97.48% | sign-off run 8 | closed |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run 8 | closed |
 
+Release 1.1 against the same locked limits, where it differs from 1.0 or
+has targets of its own:
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Metal-only change | no cell added, removed, moved or resized; base layers, Via4 and above unchanged | 0, 0, 0, 0; 35 nets routed again on Metal1 to Metal4 | sign-off run 11, frozen and goals | closed |
+| Reset value and IDCODE | `freeze` 1 after a core reset, IDCODE `0x20000001` | both, on the RTL and the final netlist | 1.1 bench tests `freeze`, `regmap`, `tap_walk`, sign-off run 11 gatesim | closed |
+| Core clock, every mode at slow and fast | 136 MHz, hold at fast too | setup +0.387 ns (shift +1.051 ns), hold +0.078 ns at fast, +0.275 ns at slow; changed pins at least +1.733 ns setup, +0.128 ns hold | sign-off run 11, ECO stage | closed |
+| Equivalence of the final netlist | proved, no undecided point | equal to the patched RTL, 4,124 compare points | `make v1_1-equivalence`, sign-off run 11 equiv | closed |
+| Netlist simulations | shift, reset, MBIST, scan write-then-read | all pass on the 1.1 netlist, shift and MBIST also with slow and fast delays | `make v1_1-netsim v1_1-sdf-sim` | closed |
+| DRC with the kit's extra rules | no marker | 0 markers from 862 rules (590 of the release run and 272 extra), density not checked | sign-off DRC with its own configuration, run record Release 1.1 ECO | closed |
+| Coverage | 90% of lines and branches | 99.32% and 98.92% | sign-off run 11 | closed |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run 11 | closed |
+| Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_1_1/` | sign-off run 11, rebuilt | closed |
+
 ## Using the repository
 
 You need the installed tools that the project runs: the sign-off command
@@ -62,8 +85,9 @@ with numpy, and the IHP SG13G2 PDK with `PDK_ROOT` and `FLOW_HOME` set.
 The test command is `make ci`. It runs the sign-off's lock, design, bench,
 coverage and mutation checks, the reference model's checks, the flow through
 global placement and scan stitching with the placed-design checks, the
-equivalence check of the stitched netlist with the RTL, and the early sign-off
-on the placed DEF. CI calls it from `.ci/run`.
+equivalence check of the stitched netlist with the RTL, the early sign-off
+on the placed DEF, and for release 1.1 the patches, its register package and
+its bench. CI calls it from `.ci/run`.
 
 | Target | What it does |
 |---|---|
@@ -77,15 +101,22 @@ on the placed DEF. CI calls it from `.ci/run`.
 | `make final-netsim` | final-netlist simulations without delays: scan shift, reset, MBIST through the TAP, scan write-then-read through the macro pins, and each on a broken netlist |
 | `make sdf-sim sdf-sim-bad` | scan shift and MBIST of the final netlist with the delays of the slow and fast corners, and their failure on broken delays |
 | `make signoff-mbist` | power and IR drop over the MBIST run |
-| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off |
+| `make equivalence-final equivalence-final-bad` | the equivalence tool's full proof of the final netlist against the RTL, and its failure on two bad inputs |
+| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff` |
+| `make v1_1-views` | release 1.1: patched sources, their synthesis, the ECO stage on the 1.0 final database, the final stage and the hand-off set in `build/v1_1/` |
+| `make v1_1-handoff` | copies a new 1.1 hand-off set into `handoff_1_1/` |
+| `make v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence v1_1-equivalence-bad` | the own checks, the netlist simulations with and without delays, and the equivalence proof on release 1.1 with its failure on a miswired spare |
+| `make v1_1-signoff` | all of the 1.1 line above, then the whole sign-off of 1.1 (`signoff/xpic_1_1.toml`) |
 | `make picture picture-units` | the two layout pictures, from the final DEF |
 | `make ci` | everything that CI runs |
 
 A stage is redone only when the content of its inputs changes. Build
 products go to `build/`, which is never committed. The runs repeat exactly
 at the fixed eight threads. From an empty build folder, `make signoff`
-rebuilt the release commit in 26 minutes at eight threads and ended with
-SIGNOFF PASS (runs/release.rst).
+rebuilt the 1.0 release commit in 26 minutes at eight threads and ended with
+SIGNOFF PASS (runs/release.rst). At commit 2377d7f, whose build inputs are
+those of release 1.1, `make signoff` from an empty build folder rebuilt and
+signed off both releases in 44 minutes (SIGNOFF PASS for each).
 
 ## Hand-off set
 
@@ -103,9 +134,17 @@ The sign-off's rebuilt check holds every kept file, the checksums included,
 equal to the rebuild (11 of 11 in sign-off run 8). The integration notes say
 which constraint lines the chip team replaces.
 
+Release 1.1's views are in `handoff_1_1/`, in the same form, built by
+`make v1_1-views` and held equal to the rebuild by the 1.1 sign-off's
+rebuilt check. Its spare list leaves out the five spares that the ECO took,
+and its chain description states the inverted `chan_freeze` bits.
+
 ## Production test
 
-The block delivers full scan and MBIST, and no pattern set:
+The block delivers full scan and MBIST, and no pattern set. Release 1.1
+keeps the chains of 1.0, but the chain bits of its eight `chan_freeze` flops
+hold the complement of `freeze`, so each release needs a pattern set of its
+own, chosen by reading the IDCODE through the TAP first:
 
 - 16 scan chains of 446 or 447 flops from `scan_in[15:0]` to
   `scan_out[15:0]`, with lockup latches at the three clock changes, entered
@@ -135,6 +174,7 @@ The block delivers full scan and MBIST, and no pattern set:
 - [doc/integration.rst](doc/integration.rst): outline, pin order, power,
   clocks, port budgets, test and the hand-off views for chip integration
 - [doc/release.rst](doc/release.rst): release notes of Release 1.0
+- [doc/release_1_1.rst](doc/release_1_1.rst): release notes of Release 1.1
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   the tests that cover them
 - [runs/](runs/): the run table (runs/runs.rst) and a record of each run
@@ -146,7 +186,8 @@ The RTL is frozen at commit bf3f922, and the outline with it. From then on an
 RTL change needs a reason from a report, a review or a failing test. The
 passes through routing and sign-off called for no RTL change: their fixes
 were in the layout scripts, the constraints, the testbench and the
-specification.
+specification. Release 1.1's two change requests change the RTL only through
+`eco/rtl_1_1.patch`, which make applies to a copy.
 
 ## Open items
 
@@ -169,17 +210,23 @@ sign-off has no pending row. These weaknesses are known and stay listed:
   missed it on an earlier one (worst -0.072 ns), so the ECO still times the
   round that finds timing met on the sign-off's extraction
   (runs/extraction.rst).
-- The TAP's Pause-IR and Exit2-IR states and the Capture-IR to Exit1-IR
-  step are not covered by the bench (coverage 99.18% of lines).
 - The sign-off's power figure comes from a run without cell delays, so
   glitch power is left out, as its note says.
-- The sign-off's DRC ran without the kit's extra rules, which it leaves out
-  of a release of over 10,000 cells, and without density checks, and the
-  block has no metal fill; the SRAMs are black boxes in DRC and LVS. The
+- The sign-off's DRC runs without the kit's extra rules, which it leaves out
+  of a release of over 10,000 cells. They ran once on the 1.1 GDS, with no
+  marker (runs/eco_1_1.rst), and never on 1.0's. Density is not checked and
+  the block has no metal fill; the SRAMs are black boxes in DRC and LVS. The
   chip's fill and full deck run are still to come.
-- The final netlist's equivalence with the RTL is not a full proof: 479 of
-  25,583 compare points rest on 20,000 random cycles, and both equivalence
-  checks hold `scan_enable` at 0 and leave the scan outputs out.
+- The equivalence tool proves the final netlists of both releases equal to
+  their RTL with no undecided point, but only with registers free (4,124
+  outputs and macro pins); with registers paired it leaves 512 points
+  undecided. The sign-off's own RTL check still rests 479 of 25,583 compare
+  points on 20,000 random cycles. Every equivalence check holds
+  `scan_enable` at 0 and leaves the scan outputs out.
+- Release 1.1: channel 4's two spare inverters lie 149 and 164 um from the
+  pins that they serve; an MBIST run leaves `freeze` as it is and clears the
+  weights, so software freezes the channels first (integration notes, Warm
+  restart); the MBIST power run was not repeated on 1.1.
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
