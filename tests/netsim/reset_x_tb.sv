@@ -119,23 +119,31 @@ module reset_x_tb;
     end
   end
 
+  // Drive and sample the bus this long after a fabric_clk edge. With the layout's delays the slave's
+  // outputs settle a few ns after the edge, so the timed run samples later, within the port budget.
+`ifdef TIMED_NETLIST
+  localparam real BUS_SKEW = 6.0;
+`else
+  localparam real BUS_SKEW = 1.0;
+`endif
+
   // Read one bus register
   task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output logic error);
     int wait_cycles;
     @(posedge fabric_clk);
-    #1.0;
+    #BUS_SKEW;
     ahb_hsel = 1'b1;
     ahb_haddr = address;
     ahb_htrans = 2'b10;
     ahb_hsize = 3'd2;
     @(posedge fabric_clk);
-    #1.0;
+    #BUS_SKEW;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     wait_cycles = 0;
     while (ahb_hreadyout !== 1'b1 && wait_cycles < 200) begin
       @(posedge fabric_clk);
-      #1.0;
+      #BUS_SKEW;
       wait_cycles++;
     end
     data = ahb_hrdata;
@@ -166,6 +174,10 @@ module reset_x_tb;
     $display("reset_x: core and fabric resets released at %0.1f ns", $realtime);
     tap.release_reset();
     $display("reset_x: TAP reset released, Run-Test/Idle at %0.1f ns", $realtime);
+`ifdef TIMED_NETLIST
+    // Count timing checks from the reset release, since the netlist settles from X before it
+    $display("reset_x: timing checks count from %0.3f ns", $realtime);
+`endif
 
     // Run the clocks and read IDCODE through the TAP
     repeat (RUN_CYCLES / 2) @(posedge tap_tck);

@@ -257,6 +257,10 @@ module scan_macro_tb;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     tap.release_reset();
+`ifdef TIMED_NETLIST
+    // Count timing checks from the reset release, since the netlist settles from X before it
+    $display("scan_macro: timing checks count from %0.3f ns", $realtime);
+`endif
     tap.load_instruction(4'b1000, captured);
     $display("scan_macro: SCAN_MODE loaded (Capture-IR gave %b)", captured);
     if (captured !== 4'b0001) begin
