@@ -73,7 +73,8 @@ define sdfsim_must_fail
 endef
 
 # The runs by bench and corner are pattern rules, which make does not apply to phony targets
-sdf-sim: sdf-sim-shift-slow sdf-sim-shift-fast sdf-sim-mbist-slow sdf-sim-mbist-fast
+sdf-sim: sdf-sim-shift-slow sdf-sim-shift-fast sdf-sim-mbist-slow sdf-sim-mbist-fast sdf-sim-reset-slow sdf-sim-reset-fast \
+    sdf-sim-macro-slow sdf-sim-macro-fast
 
 # Scan shift through every chain at 25 MHz, the latest delays at the slow corner and the earliest at
 # the fast one. The clocks run in phase, so every capture is synchronous and no check is excused.
@@ -87,6 +88,20 @@ sdf-sim-mbist-%: $(SDFSIM_DIR)/xpic_%.sdf
 	@mkdir -p $(SDFSIM_DIR)/mbist_$*
 	$(call asynchronous_captures,$(SDFSIM_DIR)/mbist_$*/asynchronous.txt)
 	$(call sdfsim_timed,sdf-sim-mbist-$*,mbist_tb,$(SDFSIM_NETLIST),$<,$(if $(filter fast,$*),min,max),$(SDFSIM_DIR)/mbist_$*,--seed $(SDFSIM_SEED),$(SDFSIM_DIR)/mbist_$*/asynchronous.txt)
+
+# Control outputs after reset from X, with the three asynchronous clocks
+sdf-sim-reset-%: $(SDFSIM_DIR)/xpic_%.sdf
+	@mkdir -p $(SDFSIM_DIR)/reset_$*
+	$(call asynchronous_captures,$(SDFSIM_DIR)/reset_$*/asynchronous.txt)
+	$(call sdfsim_timed,sdf-sim-reset-$*,reset_x_tb,$(SDFSIM_NETLIST),$<,$(if $(filter fast,$*),min,max),$(SDFSIM_DIR)/reset_$*,,$(SDFSIM_DIR)/reset_$*/asynchronous.txt)
+
+# A word written and read through each macro's functional pins in scan mode
+sdf-sim-macro-%: $(SDFSIM_DIR)/xpic_%.sdf
+	@mkdir -p $(SDFSIM_DIR)/macro_$*
+	tclsh tests/netsim/chain_data.tcl $(SDFSIM_CHAINS) $(SDFSIM_DIR)/macro_$* > /dev/null
+	tclsh tests/netsim/macro_pattern.tcl $(SDFSIM_DIR)/macro_$*/chain_flops.txt $(SDFSIM_DIR)/macro_$* $(SDFSIM_SEED)
+	$(call asynchronous_captures,$(SDFSIM_DIR)/macro_$*/asynchronous.txt)
+	$(call sdfsim_timed,sdf-sim-macro-$*,scan_macro_tb,$(SDFSIM_NETLIST),$<,$(if $(filter fast,$*),min,max),$(SDFSIM_DIR)/macro_$*,+patterns=$(SDFSIM_DIR)/macro_$*,$(SDFSIM_DIR)/macro_$*/asynchronous.txt)
 
 # Each run on delays broken on purpose: the lockup latch at the head of chain 0 made 25 ns slower, so
 # that the flop behind it takes its bit a cycle late; one scan flop given 1 ns more hold than its scan
