@@ -114,7 +114,7 @@ Figures
      - sign-off run 11
    * - Netlist simulations of the 1.1 netlist
      - shift through all 16 chains, reset, MBIST through the TAP and scan
-       write-then-read pass; shift and MBIST also with the delays of slow and
+       write-then-read pass, without delays and with the delays of slow and
        fast
      - ``make v1_1-netsim``, ``make v1_1-sdf-sim``
    * - Clock insertion and skew, hold buffers, utilization, scan enable
@@ -148,7 +148,11 @@ Open items and known weaknesses
   must freeze the channels before a run and restore the weights after it.
 * The ECO's two spare inverters for channel 4 lie 149 and 164 um from the
   pins that they serve, and the spare clusters' reach is about 150 um.
-* The MBIST power run was not repeated on 1.1.
+* The MBIST power run was not repeated on 1.1, and the top-level
+  testbench ran on the 1.1 netlists without delays only.
+* The ECO stage encodes its patch from the comparison of the patched
+  synthesis with the 1.0 netlist; it does not map cones from that netlist
+  by itself. The equivalence proofs tie the result to the patched RTL.
 * Every open item of release 1.0 but the TAP states and the equivalence
   proof stays open: utilization 54.87% against 54%, the farthest 1% of the
   cells from a spare, the timed simulations at slow and fast only, the ECO

@@ -159,9 +159,14 @@ Checks of the project
   unknown from 375 ns, MBIST through the TAP (14 macros, 0 and 2 faults
   expected and found), and the scan write-then-read of 14 macros passed, and
   each failed on its broken netlist.
-* ``make v1_1-sdf-sim``: shift and MBIST at slow and fast passed with no
-  timing check fired after the reset release outside the asynchronous
-  captures, and each broken delay set failed.
+* ``make v1_1-sdf-sim``: shift, MBIST, reset and scan write-then-read at
+  slow and fast passed with no timing check fired after the reset release
+  outside the asynchronous captures, and each broken delay set failed. The
+  timed reset and scan write-then-read runs are new with this release; the
+  reset bench first read the ID register as 0 with delays, because it
+  sampled the bus 1 ns after the edge, before the slave's outputs had
+  settled, and now samples at 6 ns in a timed run. Both runs pass on the 1.0
+  netlist too.
 * ``make v1_1-backend-checks``: clock insertion 1.909 ns and skew 0.306 ns on
   ``core_clk``, hold buffers 0.49%, utilization 54.87% and scan enable
   4.637 ns, each equal to release 1.0.
@@ -212,4 +217,11 @@ Not run
 The power and IR run over MBIST (``make signoff-mbist``) was not repeated on
 1.1, since the ECO changes 35 nets of a block of 58,148 cells and the
 workload's figures equal those of 1.0. No pattern set exists for either
-release.
+release. The top-level testbench, the new tests among them, ran on the 1.1
+netlists without delays (gatesim), not with the layout's delays.
+
+The ECO stage encodes the patch that it applies: it finds the cells from the
+changed flops' pins and checks their masters, but it does not read the
+patched synthesis's netlist. The synthesis of the patched RTL gave the list
+of changed registers and serves as the sign-off's equiv reference, and the
+equivalence proofs tie the result to the patched RTL.

@@ -69,7 +69,7 @@ has targets of its own:
 | Reset value and IDCODE | `freeze` 1 after a core reset, IDCODE `0x20000001` | both, on the RTL and the final netlist | 1.1 bench tests `freeze`, `regmap`, `tap_walk`, sign-off run 11 gatesim | closed |
 | Core clock, every mode at slow and fast | 136 MHz, hold at fast too | setup +0.387 ns (shift +1.051 ns), hold +0.078 ns at fast, +0.275 ns at slow; changed pins at least +1.733 ns setup, +0.128 ns hold | sign-off run 11, ECO stage | closed |
 | Equivalence of the final netlist | proved, no undecided point | equal to the patched RTL, 4,124 compare points | `make v1_1-equivalence`, sign-off run 11 equiv | closed |
-| Netlist simulations | shift, reset, MBIST, scan write-then-read | all pass on the 1.1 netlist, shift and MBIST also with slow and fast delays | `make v1_1-netsim v1_1-sdf-sim` | closed |
+| Netlist simulations | shift, reset, MBIST, scan write-then-read, with and without delays | all four pass on the 1.1 netlist without delays and with the delays of slow and fast | `make v1_1-netsim v1_1-sdf-sim` | closed |
 | DRC with the kit's extra rules | no marker | 0 markers from 862 rules (590 of the release run and 272 extra), density not checked | sign-off DRC with its own configuration, run record Release 1.1 ECO | closed |
 | Coverage | 90% of lines and branches | 99.32% and 98.92% | sign-off run 11 | closed |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run 11 | closed |
@@ -99,7 +99,7 @@ its bench. CI calls it from `.ci/run`.
 | `make backend-checks backend-bad-cases` | clock insertion and skew, hold-buffer share, utilization and scan enable arrival, and their failure on broken layouts |
 | `make correlate-extraction` | the flow's extraction against the sign-off's on the 200 worst endpoints |
 | `make final-netsim` | final-netlist simulations without delays: scan shift, reset, MBIST through the TAP, scan write-then-read through the macro pins, and each on a broken netlist |
-| `make sdf-sim sdf-sim-bad` | scan shift and MBIST of the final netlist with the delays of the slow and fast corners, and their failure on broken delays |
+| `make sdf-sim sdf-sim-bad` | scan shift, MBIST, reset and scan write-then-read of the final netlist with the delays of the slow and fast corners, and the failure of shift and MBIST on broken delays |
 | `make signoff-mbist` | power and IR drop over the MBIST run |
 | `make equivalence-final equivalence-final-bad` | the equivalence tool's full proof of the final netlist against the RTL, and its failure on two bad inputs |
 | `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff` |
@@ -150,8 +150,8 @@ own, chosen by reading the IDCODE through the TAP first:
   `scan_out[15:0]`, with lockup latches at the three clock changes, entered
   through the TAP's `SCAN_MODE`. Every flop is on a chain but the TAP's
   state, instruction and `test_mode` registers. The shift and scan
-  write-then-read simulations of the final netlist pass, the shift one also
-  with the delays of both corners.
+  write-then-read simulations of the final netlist pass, also with the
+  delays of both corners.
 - Capture mode: `scan_enable` low, resets held, `core_clk` at up to
   136 MHz, the macros written and read through their functional ports.
   Every mode, capture included, closes at slow and fast in sign-off run 8.
@@ -201,11 +201,12 @@ sign-off has no pending row. These weaknesses are known and stay listed:
   cluster, over the aim of about 150 um.
 - No pattern set, fault coverage figure or test of the spare cells, as
   stated under Production test.
-- The timed netlist simulations ran at slow and fast only, for the shift
-  and MBIST benches; the reset and scan-macro benches ran without delays.
-  The delays carry no on-chip variation or clock uncertainty, and in MBIST
-  mode checks at the three flops behind lockup latches are excused
-  (runs/timing-simulation.rst).
+- The timed netlist simulations run at slow and fast only: shift, MBIST,
+  reset and scan write-then-read (the last two since release 1.1's work, on
+  both releases' netlists). The top-level testbench runs on the netlists
+  without delays only. The delays carry no on-chip variation or clock
+  uncertainty, and in MBIST mode checks at the three flops behind lockup
+  latches are excused (runs/timing-simulation.rst).
 - The flow's extraction meets the 0.05 ns aim on the final layout, but it
   missed it on an earlier one (worst -0.072 ns), so the ECO still times the
   round that finds timing met on the sign-off's extraction
