@@ -14,7 +14,8 @@ that the payload's software and test teams asked for, and nothing else:
 * The IDCODE's version field (bits 31:28) is 2 (``0x20000001``), so that a
   test program tells 1.1 from 1.0 through the TAP.
 
-Release 1.1 is the commit that first carries these notes. Release 1.0 stays as released, at
+Release 1.1 is the commit that the run record Release 1.1 names, and that
+record gives its clean rebuild and release run. Release 1.0 stays as released, at
 commit debbc64 with its notes, views and records, and ``make`` rebuilds its
 database first, since the ECO works on that database.
 
@@ -162,12 +163,12 @@ Open items and known weaknesses
 Release runs
 ------------
 
-At commit 2377d7f, whose build inputs are those of this release, ``make
+At commit 2377d7f, whose layout inputs are those of this release, ``make
 signoff`` in a clean clone with an empty build folder rebuilt both releases
 in 44 minutes: SIGNOFF PASS for 1.0 (31 passed) and for 1.1 (32 passed, the
 record check included), with every kept view and checksum equal to the
-rebuild. The release commit's own clean-clone runs are recorded in the run
-record Release 1.1.
+rebuild. The release commit's own clean-clone runs are in the run record
+Release 1.1.
 
 Rebuilding
 ----------

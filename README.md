@@ -18,7 +18,7 @@ each pair's wrappers in the channel between its two macros, and the logic in
 the central region. [doc/xpic_units.png](doc/xpic_units.png) shows the same
 layout's placed cells coloured by unit, the spare cells included.
 
-**Status: Release 1.1, the commit that first carries its release notes, and
+**Status: Release 1.1, the commit that the run record Release 1.1 names, and
 Release 1.0, commit debbc64.** Both are signed off.
 
 Release 1.1 is a metal-only ECO on the routed database of release 1.0:
