@@ -14,8 +14,8 @@ that the payload's software and test teams asked for, and nothing else:
 * The IDCODE's version field (bits 31:28) is 2 (``0x20000001``), so that a
   test program tells 1.1 from 1.0 through the TAP.
 
-Release 1.1 is the commit that the run record Release 1.1 names, and that
-record gives its clean rebuild and release run. Release 1.0 stays as released, at
+Release 1.1 is commit 997b3c6. The run record Release 1.1 gives its clean
+rebuild and release run. Release 1.0 stays as released, at
 commit debbc64 with its notes, views and records, and ``make`` rebuilds its
 database first, since the ECO works on that database.
 
@@ -167,8 +167,12 @@ At commit 2377d7f, whose layout inputs are those of this release, ``make
 signoff`` in a clean clone with an empty build folder rebuilt both releases
 in 44 minutes: SIGNOFF PASS for 1.0 (31 passed) and for 1.1 (32 passed, the
 record check included), with every kept view and checksum equal to the
-rebuild. The release commit's own clean-clone runs are in the run record
-Release 1.1.
+rebuild. A clean clone of 997b3c6 then rebuilt and signed off both
+releases with ``make signoff`` in 43.5 minutes (sign-off run 13, SIGNOFF
+PASS for each, 31 and 32 checks passed, record checks included), and
+``signoff run signoff/xpic_1_1.toml --release`` held every release bar
+(sign-off run 14, SIGNOFF PASS, 32 passed, no pending row). The commit
+after 997b3c6 adds these records and changes no input of the build.
 
 Rebuilding
 ----------

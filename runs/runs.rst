@@ -166,3 +166,21 @@ the rows of ``xpic_1_1`` (run record Release 1.1 ECO).
      - not read
      - 0
      - 963,889
+   * - release 1.1 run 13, ``make signoff`` from empty, both releases
+     - 997b3c6
+     - 1.0 and 1.1 sign-off, SIGNOFF PASS for each
+     - +0.387
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 963,889
+   * - release 1.1 run 14, ``--release``
+     - 997b3c6
+     - release bars of 1.1, SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 963,889

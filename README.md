@@ -18,16 +18,20 @@ each pair's wrappers in the channel between its two macros, and the logic in
 the central region. [doc/xpic_units.png](doc/xpic_units.png) shows the same
 layout's placed cells coloured by unit, the spare cells included.
 
-**Status: Release 1.1, the commit that the run record Release 1.1 names, and
-Release 1.0, commit debbc64.** Both are signed off.
+**Status: Release 1.1, commit 997b3c6, and Release 1.0, commit debbc64.**
+Both are signed off.
 
 Release 1.1 is a metal-only ECO on the routed database of release 1.0:
 after a core reset every channel starts frozen (`CHAN_CFG.freeze = 1`), and
 the IDCODE reads `0x20000001`. Its figures come from sign-off run 11 on the
 layout that the scripts of commit 2377d7f build: SIGNOFF PASS, 31 checks
 passed, the frozen check and the ECO's goals included (no cell added,
-removed, moved or resized, 35 nets routed again). The
-release notes ([doc/release_1_1.rst](doc/release_1_1.rst)) and the run record
+removed, moved or resized, 35 nets routed again). A clean clone of 997b3c6
+with an empty build folder rebuilt and signed off both releases with `make
+signoff` (sign-off run 13, SIGNOFF PASS for 1.0 and for 1.1, record checks
+included), and `signoff run signoff/xpic_1_1.toml --release` held every
+release bar (sign-off run 14, SIGNOFF PASS), as
+[runs/release_1_1.rst](runs/release_1_1.rst) records. The release notes ([doc/release_1_1.rst](doc/release_1_1.rst)) and the run record
 [runs/eco_1_1.rst](runs/eco_1_1.rst) give the masks that change, the spares
 taken, the figures and what stays open.
 
@@ -116,7 +120,8 @@ at the fixed eight threads. From an empty build folder, `make signoff`
 rebuilt the 1.0 release commit in 26 minutes at eight threads and ended with
 SIGNOFF PASS (runs/release.rst). At commit 2377d7f, whose build inputs are
 those of release 1.1, `make signoff` from an empty build folder rebuilt and
-signed off both releases in 44 minutes (SIGNOFF PASS for each).
+signed off both releases in 44 minutes (SIGNOFF PASS for each), and at
+997b3c6 in 43.5 minutes (runs/release_1_1.rst).
 
 ## Hand-off set
 
