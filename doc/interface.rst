@@ -260,11 +260,11 @@ reads as 0. A write of 1 to an RW1C bit clears it, and a write of 0 leaves it.
 Core-domain registers other than the weight window are served at any time
 outside core reset, also during an MBIST run.
 
-``CHAN_CFG[c].freeze`` resets to 0 in release 1.0 and to 1 in release 1.1,
-and ``step`` resets to 4 in both. A channel with ``freeze`` set keeps both
-weights of every bin, and a write of ``CHAN_CFG`` takes effect at the
-channel's next weight pass in both releases. The integration notes give the
-warm-restart sequence of release 1.1.
+``CHAN_CFG[c].freeze`` resets to 0 in release 1.0 and to 1 from release 1.1
+on, and ``step`` resets to 4. A channel with ``freeze`` set keeps both weights
+of every bin, and a write of ``CHAN_CFG`` takes effect at the channel's next
+weight pass in all three releases. The integration notes give the
+warm-restart sequence of releases 1.1 and 2.0.
 
 MBIST macro index m: 0 and 1 are ``u_ovl_0`` and ``u_ovl_1``, 2 to 5 are
 ``u_fwd_bank_0`` to ``u_fwd_bank_3``, 6 to 9 are ``u_wgt_bank_0`` to
@@ -336,8 +336,9 @@ driven in Shift-IR and Shift-DR only (otherwise 0).
      - Data register
    * - 0001
      - ``IDCODE`` (after reset)
-     - 32 bits, parameter ``IDCODE``: 0x10000001 in release 1.0 and
-       0x20000001 in release 1.1 (version field 31:28)
+     - 32 bits, parameter ``IDCODE``: 0x10000001 in release 1.0,
+       0x20000001 in release 1.1 and 0x30000001 in release 2.0 (version
+       field 31:28)
    * - 1000
      - ``SCAN_MODE``
      - bypass (1 bit); ``test_mode`` is 1 while this instruction is current
