@@ -9,6 +9,11 @@ read_db $database
 set plan 54.0
 set lowest [expr {$plan - 1.0}]
 set highest [expr {$plan + 2.0}]
+
+# Release 2.0 recovers area down to the plan itself, so its run sets the upper bound at 54%
+if {[info exists ::env(UTILIZATION_HIGHEST)]} {
+    set highest $::env(UTILIZATION_HIGHEST)
+}
 puts "CHECK placed utilization from $lowest% to $highest% (plan $plan%), $database"
 
 # Sum the placed cells and macros, without fill, over the core
