@@ -181,3 +181,11 @@ v2_0-mbist: $(V20_VIEWS)
 v2_0-signoff: v2_0-views v2_0-backend-checks v2_0-spares-bad v2_0-netsim v2_0-sdf-sim v2_0-mbist v2_0-equivalence \
     v2_0-equivalence-bad
 	signoff run signoff/xpic_2_0.toml -j $(THREADS)
+
+# Pictures of the release 2.0 layout, from its final DEF
+.PHONY: v2_0-pictures
+v2_0-pictures: $(V20)/final/xpic.def
+	DEF=$(V20)/final/xpic.def IMAGE=doc/xpic_layout_2_0.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(V20)/final/picture.log 2>&1
+	DEF=$(V20)/final/xpic.def IMAGE=doc/xpic_units_2_0.png $${PYTHON_EXE:-python3} flow/picture_units.py > $(V20)/final/picture_units.log 2>&1
+	@echo "v2_0-pictures: doc/xpic_layout_2_0.png doc/xpic_units_2_0.png"
