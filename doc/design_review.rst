@@ -11,7 +11,9 @@ first full pass, and R3-7 to R3-9 from the sign-off runs and timed netlist
 simulations that followed (run record Closure). Findings R5-1 to R5-7 come
 from a review of the release 1.1 ECO plan (specification, Release 1.1 ECO)
 by a reviewer who had only the requirements, the two change requests and the
-plan.
+plan. Findings R6-1 to R6-7 come from a review of the release 2.0 area
+recovery plan (specification, Release 2.0) by a reviewer who had only the
+requirements, the run record Cell area of release 1.0 and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +305,76 @@ plan.
        guide than the requirements' style asks.
      - Reworded.
      - None needed.
+   * - R6-1
+     - high
+     - Without the wire bound at global route, a net that case analysis holds
+       constant in every mode (the scan hold of a macro enable) can grow
+       past 600 um on its routes unseen by repair. A ``sg13g2_buf_1`` then
+       gives about 0.70 ns of slew at 600 um and 0.88 ns at 750 um at slow,
+       against the macro pin's 0.5952 ns, which is how 1.0's first sign-off
+       failed.
+     - The bound stays at detailed placement, and the sign-off's electrical
+       check, which reads every net's slew at every corner and found the
+       1.0 case, judges the routed 2.0 layout. The plan states both.
+     - Sign-off of 2.0, electrical: no pin over its slew limit at slow, typical
+       or fast (run record Release 2.0 area recovery).
+   * - R6-2
+     - medium
+     - Slower clock edges from smaller leaves raise the SRAMs' hold
+       requirement (about +57 ps on ``A_ADDR`` of the 256x64 macro at a
+       0.15 ns clock slew) and clock-to-Q (0.367 to 0.394 ns on
+       ``sdfrbpq_1``). A path from a size-4 leaf into a size-16 leaf loses
+       about 80 ps of setup. The plan gave no insertion, skew or hold figure.
+     - The trials read hold at fast and setup at slow after detailed
+       routing, and the plan gives the 2.0 layout's insertion, skew and
+       hold. Hold repair after the tree keeps the SRAMs' 0.1 ns margin.
+     - ``make v2_0-backend-checks`` (insertion 1.773 ns, skew 0.293 ns) and
+       the sign-off's slack check in every mode at both corners.
+   * - R6-3
+     - medium
+     - The measures' figures left a thin margin, one of them was stated for
+       1,112 buffers where the record counts 1,198, and the plan did not say
+       whether cell area is read from the Liberty or the LEF, which differ by
+       about 7,400 um2 on the 1.0 netlist (``sdfrbpq_2`` is 72.576 um2 in
+       the Liberty and 65.318 um2 in the LEF).
+     - The plan reads area from the layout's cell outlines, as the sign-off
+       does, gives each measure's figure from a trial with and without it,
+       and gives the 2.0 total. The goal of 928,390 um2 is 4.7 um2 under
+       the exact 54% (928,394.7 um2).
+     - The goal on cell area in the 2.0 sign-off and ``make
+       v2_0-backend-checks`` (utilization).
+   * - R6-4
+     - medium
+     - A grid for 150 um with a cover rule of 145 um adds a cluster at every
+       inner grid corner (147.95 um), so the 5 um gap sets the count, and
+       coverage was judged before the later stages placed their cells. The
+       cluster loses its buffer.
+     - Clusters are centred on their sites, and a check of the final layout
+       holds every placed cell within 150 um of a cluster's centre. 88
+       clusters of nine cells take 1.45% of the placed cells, over the
+       specification's about 1% as 1.0's 1.3% was, and two inverters stand in
+       for a buffer. Both are stated as they are.
+     - ``flow/check_spares.tcl`` in ``make v2_0-backend-checks`` (farthest
+       cell 146.7 um), and its failure on a copy without the three clusters
+       near the centre (``make v2_0-spares-bad``).
+   * - R6-5
+     - low
+     - A tie cell has no timing arc, so no slew is ever computed on a shared
+       tie net, and the plan's claim that the sign-off checks it was empty.
+     - The plan says that only fanout and capacitance bound these nets.
+     - Sign-off of 2.0, electrical fanout and capacitance.
+   * - R6-6
+     - low
+     - The plan's figures differed from the record: 1,112 against 1,198
+       buffers, 19,849 against 19,850 um2 of ties, the clock tree without
+       its 182 ``clock_*`` cells, and a "library's 0.09 ns" that no Liberty
+       sets.
+     - Corrected from the record. The 0.09 ns is the tree builder's own aim.
+     - None needed.
+   * - R6-7
+     - low
+     - The plan dropped a repair in placement and detailed placement without
+       a figure or a check of its effect.
+     - A trial with and without it on the 2.0 netlist: 921,623 um2 against
+       912,455 um2, with setup and hold within 10 ps.
+     - Run record Release 2.0 area recovery.

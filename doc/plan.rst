@@ -1157,3 +1157,125 @@ Verification
   ECO has its own sign-off configuration with the locked limits, a
   ``[frozen]`` table started from the 1.0 final layout and goals of no cell
   added, removed, moved or resized.
+
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1 on a new layout that meets the
+specification's 54% utilization in release 1.0's outline. Its IDCODE reads
+``32'h3000_0001`` (version field 3), so that the chip's test program tells
+the three releases apart and picks each one's pattern set. Nothing else in
+the function changes. The die, the rows, the macro places and the pins with
+their order are those of release 1.0, so the block drops into the chip
+without a change to the chip's floorplan or to its routing to the block.
+
+Sources and flow
+  The RTL of 2.0 is the RTL of 1.0 with the patches of 1.1 and then
+  ``eco/rtl_2_0.patch``, applied to a copy, and the bench is the 1.1 bench
+  with ``eco/bench_2_0.patch``, which changes only the register package that
+  the register map generates. Synthesis runs the script and settings of 1.0.
+  The layout stages of 2.0 run in a work folder of their own under
+  ``build/v2_0``, with release 1.0's scripts for the power grid, the scan
+  swap, stitching, the ECO rounds and the final stage, and the scripts in
+  ``flow/v2_0`` for the floorplan, placement, detailed placement with the
+  spares, the clock tree and routing. The 2.0 floorplan takes the core of
+  1.0 as it stands (2441.76 x 1750.14 um) instead of deriving it from the
+  netlist's area, since the 2.0 netlist is 4,214 um2 larger and the 1.0
+  derivation would widen the die by 5.76 um. The 1.0 scripts and their inputs
+  do not change, so ``make`` still rebuilds 1.0 and the 1.1 ECO as released.
+
+Where the area went in 1.0
+  The run record Cell area of release 1.0 gives the figures, read from the
+  cell outlines of the layout database, as the sign-off's cell area is. The
+  scan netlist had 795,663 um2 of cells and the routed layout 963,889 um2.
+  Of the growth, the clock tree took 52,730 um2: 939 leaves of 37,461 um2,
+  most of them ``sg13g2_buf_16`` or ``sg13g2_inv_16`` driving about eight
+  clock pins, and 370 inner cells. Tie cells took 19,850 um2 (2,735 cells,
+  1,494 of them each on a single macro pin), the 600 um wire bound
+  14,824 um2 (1,517 cells, 1,198 of them added on the global routes), the
+  buffers and sizes of placement and setup repair 58,685 um2, hold buffers
+  4,728 um2 and the spares 10,846 um2.
+
+Measures
+  Each measure below addresses one of these causes. The figures are
+  measured on trial layouts with one measure taken out at a time (run record
+  Release 2.0 area recovery) and judged at global route and after detailed
+  routing, with the slow-corner paths and fast-corner hold read.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Measure
+       - Cause in 1.0
+       - Recovered
+       - How timing is held
+     * - Clock leaves sized down: after the tree is built, each leaf takes
+         the smallest of the 4, 8 and 16 sizes that keeps its registers'
+         clock slew under 0.15 ns at slow, and the tree builder aims at
+         0.2 ns (``set_max_transition -clock_path``) instead of its own
+         0.09 ns
+       - The trunk's build sized every cell below it for the largest load
+       - 26,600 um2 (trials before and after)
+       - Repair of setup and hold after the tree, as in 1.0. The 2.0 layout
+         reads 1.773 ns of insertion and 0.293 ns of skew at slow, against
+         3.0 ns and 0.6 ns
+     * - Tie cells shared: up to eight neighbouring macro pins share one tie
+         cell, which repair then leaves alone
+       - A tie cell for each macro pin
+       - 9,400 um2 (1,296 cells)
+       - The pins are constant, so no path is timed. A tie cell has no
+         timing arc, so no slew is computed on its net, and the sign-off's
+         fanout (at most 8) and capacitance checks bound it
+     * - No wire bound at global route: repair on the global routes keeps
+         the slew, capacitance and fanout limits but no length bound. The
+         600 um bound stays at detailed placement
+       - The bound added 1,198 buffers on global routes, most of them on
+         nets with slack and slew in hand
+       - 13,900 um2 (trial with and without)
+       - The bound was set for the nets that case analysis holds constant
+         in every mode, whose slew repair does not see. The sign-off's
+         electrical check reads the slew of every net at every corner,
+         these included, and is the check that found the 1.0 case
+     * - Placement and detailed placement take the later stages' tool
+         settings, without the repair of nets that neighbours switching
+         beside them could disturb
+       - No limit of the specification asks for that repair, and the later
+         stages of 1.0 already ran without it
+       - 9,200 um2 (trial with and without)
+       - Setup and hold read within 10 ps of the trial with the repair
+     * - Spare clusters placed by coverage: a grid for 150 um, then a
+         cluster wherever a placed cell lies over 145 um from every
+         cluster centre, each cluster centred on its site, with two
+         inverters, two NAND2, a NOR2, a mux and a scan flop
+       - The 1.0 grid left cells at the channel mouths up to 182 um from a
+         cluster
+       - -1,900 um2 (88 clusters, 792 cells against 732)
+       - The spares are tied off and fixed before repair, as in 1.0
+
+  Other candidates were judged and not taken. Giving slack beyond the
+  target to area in placement and setup repair recovered 4,600 um2 but gave
+  up 0.33 ns of setup slack in a trial layout, and the margin against the
+  sign-off's extraction needs that slack more. A power-recovery pass of
+  repair after the tree changed no cell. The synthesis, the mapping of the
+  weight unit's multipliers and the bank multiplexers stay as in 1.0,
+  because the layout measures meet the target without them and no report
+  gave a reason to change the RTL or its mapping. No macro, spare function,
+  limit or exception is cut or loosened. The spare clusters drop the buffer
+  and one NOR2 of 1.0's mix, so that 88 clusters take 1.45% of the placed
+  cells. Two inverters in series stand in for a buffer.
+
+Targets
+  The cells of 2.0, spares included, take at most 928,390 um2 of cell
+  outlines, which with the 1,284,555 um2 of macros is 54.0% of the rows'
+  span (4,098,055 um2). The 2.0 sign-off configuration holds this as a goal
+  on its cell area, and the project's utilization check holds the routed
+  layout at 54.0% at most. Every other target of 1.0 holds: every mode
+  closes at slow and fast with the locked limits, insertion at most 3.0 ns
+  and skew at most 0.6 ns on the core and fabric clocks, hold buffers at
+  most 10% of the cell area, static IR within its limits at the workload and
+  over the MBIST run, 16 chains within 2% with lockup latches, and the
+  netlist simulations with and without delays. Every placed cell lies
+  within 150 um of a spare cluster's centre on the final layout
+  (``flow/check_spares.tcl``). The sign-off's frozen check holds the ports,
+  pins, pin order and outline to the 1.0 final layout.

@@ -257,7 +257,8 @@ dict for {name entry} $taken {
 }
 close $channel
 
-# Route the touched nets again on Metal2 and Metal3 alone, so that Metal4 and above keep their masks
+# Route the touched nets again on Metal2 and Metal3 alone. The old wires of six of them ran partly on
+# Metal4, so taking them off changes Metal4 and Via3 by removals, and Via4 and above keep their masks.
 set names {}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
