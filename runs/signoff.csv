@@ -33,3 +33,20 @@ xpic_1_1,setup_slack_ns,0.387352
 xpic_1_1,synth_cells,43687
 xpic_1_1,timed_endpoints,66278
 xpic_1_1,wire_length_um,4.66225e+06
+xpic_2_0,bench_block_cycles,906
+xpic_2_0,bench_latency_cycles,2942
+xpic_2_0,bench_mbist_end_ns,114128
+xpic_2_0,bench_mbist_start_ns,76519
+xpic_2_0,cell_area_um2,912455
+xpic_2_0,core_area_um2,4.09805e+06
+xpic_2_0,die_area_um2,4.36454e+06
+xpic_2_0,excepted_endpoints,1830
+xpic_2_0,exceptions,27
+xpic_2_0,hold_slack_ns,0.070983
+xpic_2_0,max_delays_ns,27.353
+xpic_2_0,period_ns,7.353
+xpic_2_0,power_mw,104.172
+xpic_2_0,setup_slack_ns,0.641315
+xpic_2_0,synth_cells,44105
+xpic_2_0,timed_endpoints,66276
+xpic_2_0,wire_length_um,4.51385e+06
