@@ -189,3 +189,14 @@ v2_0-pictures: $(V20)/final/xpic.def
 	    openroad -no_splash -exit flow/picture.tcl > $(V20)/final/picture.log 2>&1
 	DEF=$(V20)/final/xpic.def IMAGE=doc/xpic_units_2_0.png $${PYTHON_EXE:-python3} flow/picture_units.py > $(V20)/final/picture_units.log 2>&1
 	@echo "v2_0-pictures: doc/xpic_layout_2_0.png doc/xpic_units_2_0.png"
+
+# Setup slack of the worst endpoints in func at slow, the flow's extraction of the final layout against
+# the sign-off's
+.PHONY: v2_0-correlate-extraction
+v2_0-correlate-extraction: $(V20)/final/xpic.def $(V20)/final/xpic_slow.spef
+	@mkdir -p $(V20)/checks
+	@signoff run signoff/xpic_2_0.toml --only parasitics --out $(V20)/signoff/correlate -j $(THREADS) \
+	    > $(V20)/checks/correlate_parasitics.log 2>&1 || { tail -5 $(V20)/checks/correlate_parasitics.log; exit 1; }
+	@BUILD=$(V20) SIGNOFF_PARASITICS=$(V20)/signoff/correlate/parasitics \
+	    $(call BACKEND_LAYOUT,flow/correlate.tcl,$(V20)/checks/correlate.log); \
+	    status=$$?; grep -E "^(CHECK|Worst|Difference|PASS|FAIL)" $(V20)/checks/correlate.log; exit $$status

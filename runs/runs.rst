@@ -8,7 +8,9 @@ total. Sign-off rows give the sign-off's own figures. ``runs/signoff.csv`` is
 generated: ``signoff run signoff/xpic.toml --record`` wrote it in sign-off
 run 8 (run record Closure), and every later whole run is held to within 2%
 of it. Run 6 wrote the one before. Sign-off run 11, on release 1.1, wrote
-the rows of ``xpic_1_1`` (run record Release 1.1 ECO).
+the rows of ``xpic_1_1`` (run record Release 1.1 ECO), and sign-off run 17,
+on release 2.0, the rows of ``xpic_2_0`` (run record Release 2.0 area
+recovery).
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,48 @@ the rows of ``xpic_1_1`` (run record Release 1.1 ECO).
      - not read
      - 0
      - 963,889
+   * - 2.0 trial A (run record Release 2.0 area recovery)
+     - scratch copies of 9d4bc0f's scripts
+     - detailed route, flow's extraction
+     - +0.322
+     - 0
+     - +0.046
+     - 0
+     - 0 router
+     - 952,943
+   * - 2.0 trial C, clock leaves sized
+     - scratch copies of 9d4bc0f's scripts
+     - detailed route, flow's extraction
+     - +0.300
+     - 0
+     - +0.065
+     - 0
+     - 0 router
+     - 901,664
+   * - release 2.0 sign-off run 15
+     - first build of the 2.0 scripts
+     - whole sign-off, SIGNOFF FAIL (frozen outline, one antenna)
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 912,213
+   * - release 2.0 sign-off run 16
+     - d0f796b
+     - whole sign-off, every check but record passed
+     - +0.641
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 912,455
+   * - release 2.0 sign-off run 17 (``--record``)
+     - d0f796b
+     - whole sign-off, SIGNOFF PASS
+     - +0.641
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 912,455

@@ -9,17 +9,32 @@ valid half of each frame to the routing switch. The block is flat, in the IHP
 SG13G2 PDK at 136 MHz, with 14 SRAM macros, full scan, MBIST on every macro
 and an IEEE 1149.1 TAP.
 
-![Routed layout](doc/xpic_layout.png)
+![Routed layout of release 2.0](doc/xpic_layout_2_0.png)
 
-The picture shows the routed layout of sign-off run 8 in
-[runs/closure.rst](runs/closure.rst): the forward banks and the overlap
-buffer in the west column, the inverse and weight banks in the east column,
-each pair's wrappers in the channel between its two macros, and the logic in
-the central region. [doc/xpic_units.png](doc/xpic_units.png) shows the same
-layout's placed cells coloured by unit, the spare cells included.
+The picture shows the routed layout of release 2.0 from sign-off run 17
+([runs/area_recovery.rst](runs/area_recovery.rst)): the forward banks and
+the overlap buffer in the west column, the inverse and weight banks in the
+east column, each pair's wrappers in the channel between its two macros, and
+the logic in the central region. [doc/xpic_units_2_0.png](doc/xpic_units_2_0.png)
+shows the same layout's placed cells coloured by unit, the spare cells
+included. [doc/xpic_layout.png](doc/xpic_layout.png) and
+[doc/xpic_units.png](doc/xpic_units.png) show release 1.0's layout of
+sign-off run 8, which release 1.1 keeps.
 
-**Status: Release 1.1, commit 997b3c6, and Release 1.0, commit debbc64.**
-Both are signed off.
+**Status: Release 2.0, Release 1.1 (commit 997b3c6) and Release 1.0
+(commit debbc64).** All three are signed off.
+
+Release 2.0 has release 1.1's function, reads IDCODE `0x30000001`, and is a
+new layout on all layers in release 1.0's outline, with the die, rows,
+macros, pins and pin order of 1.0. It meets the specification's 54%
+utilization, which 1.0 missed: its cells take 912,455 um2 against 963,889
+um2, 53.61% of the rows. Its figures come from sign-off run 17 on the layout
+that the scripts of commit d0f796b build: SIGNOFF PASS, 31 checks passed,
+the frozen outline and the goal of at most 928,390 um2 of cells included.
+The release notes ([doc/release_2_0.rst](doc/release_2_0.rst)) give what
+changed and where the area came back, and the run records
+[runs/area.rst](runs/area.rst) and
+[runs/area_recovery.rst](runs/area_recovery.rst) the figures behind them.
 
 Release 1.1 is a metal-only ECO on the routed database of release 1.0:
 after a core reset every channel starts frozen (`CHAN_CFG.freeze = 1`), and
@@ -38,9 +53,11 @@ taken, the figures and what stays open.
 Release 1.0's figures come from sign-off run 8 on the layout that the scripts
 of commit 016f178 build, and a clean clone of debbc64 rebuilt them (sign-off
 runs 9 and 10, [runs/release.rst](runs/release.rst)). No later commit changes
-an input of its build: `make` still rebuilds the 1.0 database, the 1.1 ECO
-is a script on it, and the RTL and bench changes of 1.1 are patches in
-`eco/`. The table below gives release 1.0's figures; those of 1.1 follow it.
+an input of its build but one comment of the 1.1 ECO script: `make` still
+rebuilds the 1.0 database, the 1.1 ECO is a script on it, the RTL and bench
+changes of 1.1 and 2.0 are patches in `eco/`, and 2.0's layout runs in a
+folder of its own. The table below gives release 1.0's figures; those of 1.1
+and 2.0 follow it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -79,6 +96,23 @@ has targets of its own:
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run 11 | closed |
 | Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_1_1/` | sign-off run 11, rebuilt | closed |
 
+Release 2.0 against the same locked limits and the targets of its own:
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Utilization | 54% of the rows at most: 928,390 um2 of cells | 912,455 um2, 53.61% of the rows (54,571 cells, spares included) | sign-off run 17, goal on cell area; `make v2_0-backend-checks` | closed |
+| Outline and pins | die, rows, pins and pin order of 1.0 | 0 changes to ports, pins, pin order and outline; the abstract's 250 pins equal 1.0's | sign-off run 17, frozen | closed |
+| Core clock, every mode at slow and fast | 136 MHz, hold at fast too | setup +0.641 ns at slow (shift +1.052 ns), hold +0.071 ns at fast, +0.252 ns at slow; 0.254 ns of setup gained and 7 ps of hold given up against 1.0 | sign-off run 17 | closed |
+| Clock insertion and skew | 3.0 ns and 0.6 ns | core_clk 1.773 ns and 0.293 ns, fabric_clk 0.471 ns and 0.013 ns | `make v2_0-backend-checks` | closed |
+| Hold buffers | 10% of cell area | 376 cells, 4,003 um2, 0.44% | `make v2_0-backend-checks` | closed |
+| Static IR, workload and MBIST | 1.6% at the workload, 2% during MBIST | 0.37% (4.46 mV) at 104.2 mW; 0.37% (4.45 mV) at 104.3 mW over the March run | sign-off run 17, `make v2_0-mbist` | closed |
+| Spare cells | about 1% of the cells, every cell within about 150 um | 792 cells in 88 clusters, 1.45%; farthest cell 146.7 um from a cluster's centre | `make v2_0-backend-checks` | reach closed; count over 1%, stated below |
+| Scan | 16 chains within 2%, placement-ordered, lockups at clock changes | 446 to 447 flops, 3 lockups; shift, reset, MBIST and scan write-then-read on the final netlist, with and without delays | `make v2_0-netsim v2_0-sdf-sim` | closed |
+| Equivalence | full proof of the final netlist, fails on a bad input | 4,124 compare points proved, none undecided; fails against the 1.1 RTL at `u_tap.data_shift[28]`; sign-off equiv passes | `make v2_0-equivalence v2_0-equivalence-bad`, sign-off run 17 | closed |
+| Flow's extraction against the sign-off's | worst of the 200 worst endpoints within 0.05 ns | median -0.007 ns, worst -0.070 ns (flow pessimistic, one endpoint) | `make v2_0-correlate-extraction` | missed by one endpoint, stated below |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.32% and 98.92%; 30 of 30, 20 of 20 | sign-off run 17 | closed |
+| Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_2_0/` | sign-off run 17, rebuilt | closed |
+
 ## Using the repository
 
 You need the installed tools that the project runs: the sign-off command
@@ -90,8 +124,8 @@ The test command is `make ci`. It runs the sign-off's lock, design, bench,
 coverage and mutation checks, the reference model's checks, the flow through
 global placement and scan stitching with the placed-design checks, the
 equivalence check of the stitched netlist with the RTL, the early sign-off
-on the placed DEF, and for release 1.1 the patches, its register package and
-its bench. CI calls it from `.ci/run`.
+on the placed DEF, and for releases 1.1 and 2.0 the patches, their register
+packages and their benches. CI calls it from `.ci/run`.
 
 | Target | What it does |
 |---|---|
@@ -106,11 +140,17 @@ its bench. CI calls it from `.ci/run`.
 | `make sdf-sim sdf-sim-bad` | scan shift, MBIST, reset and scan write-then-read of the final netlist with the delays of the slow and fast corners, and the failure of shift and MBIST on broken delays |
 | `make signoff-mbist` | power and IR drop over the MBIST run |
 | `make equivalence-final equivalence-final-bad` | the equivalence tool's full proof of the final netlist against the RTL, and its failure on two bad inputs |
-| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff` |
+| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff` and `make v2_0-signoff` |
 | `make v1_1-views` | release 1.1: patched sources, their synthesis, the ECO stage on the 1.0 final database, the final stage and the hand-off set in `build/v1_1/` |
 | `make v1_1-handoff` | copies a new 1.1 hand-off set into `handoff_1_1/` |
 | `make v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence v1_1-equivalence-bad` | the own checks, the netlist simulations with and without delays, and the equivalence proof on release 1.1 with its failure on a miswired spare |
 | `make v1_1-signoff` | all of the 1.1 line above, then the whole sign-off of 1.1 (`signoff/xpic_1_1.toml`) |
+| `make v2_0-views` | release 2.0: patched sources, their synthesis, every layout stage in `build/v2_0/`, the final stage and the hand-off set |
+| `make v2_0-handoff` | copies a new 2.0 hand-off set into `handoff_2_0/` |
+| `make v2_0-backend-checks v2_0-spares-bad` | the own checks on the 2.0 layout, utilization held at 54% at most and spare reach among them, and the spare check's failure on a broken layout |
+| `make v2_0-netsim v2_0-sdf-sim v2_0-mbist v2_0-equivalence v2_0-equivalence-bad v2_0-correlate-extraction` | the netlist simulations with and without delays, power and IR over the MBIST run, the equivalence proof with its failure against the 1.1 RTL, and the extraction check, on release 2.0 |
+| `make v2_0-signoff` | the 2.0 lines above but the extraction check, then the whole sign-off of 2.0 (`signoff/xpic_2_0.toml`) |
+| `make v2_0-pictures` | the two pictures of the 2.0 layout |
 | `make picture picture-units` | the two layout pictures, from the final DEF |
 | `make ci` | everything that CI runs |
 
@@ -142,14 +182,18 @@ which constraint lines the chip team replaces.
 Release 1.1's views are in `handoff_1_1/`, in the same form, built by
 `make v1_1-views` and held equal to the rebuild by the 1.1 sign-off's
 rebuilt check. Its spare list leaves out the five spares that the ECO took,
-and its chain description states the inverted `chan_freeze` bits.
+and its chain description states the inverted `chan_freeze` bits. Release
+2.0's views are in `handoff_2_0/`, built by `make v2_0-views` and held equal
+to the rebuild by the 2.0 sign-off's rebuilt check, with its own chains and
+spares.
 
 ## Production test
 
 The block delivers full scan and MBIST, and no pattern set. Release 1.1
 keeps the chains of 1.0, but the chain bits of its eight `chan_freeze` flops
-hold the complement of `freeze`, so each release needs a pattern set of its
-own, chosen by reading the IDCODE through the TAP first:
+hold the complement of `freeze`, and release 2.0 has chains of its own, so
+each release needs a pattern set of its own, chosen by reading the IDCODE
+through the TAP first (version field 1, 2 or 3):
 
 - 16 scan chains of 446 or 447 flops from `scan_in[15:0]` to
   `scan_out[15:0]`, with lockup latches at the three clock changes, entered
@@ -180,6 +224,7 @@ own, chosen by reading the IDCODE through the TAP first:
   clocks, port budgets, test and the hand-off views for chip integration
 - [doc/release.rst](doc/release.rst): release notes of Release 1.0
 - [doc/release_1_1.rst](doc/release_1_1.rst): release notes of Release 1.1
+- [doc/release_2_0.rst](doc/release_2_0.rst): release notes of Release 2.0
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   the tests that cover them
 - [runs/](runs/): the run table (runs/runs.rst) and a record of each run
@@ -192,47 +237,63 @@ RTL change needs a reason from a report, a review or a failing test. The
 passes through routing and sign-off called for no RTL change: their fixes
 were in the layout scripts, the constraints, the testbench and the
 specification. Release 1.1's two change requests change the RTL only through
-`eco/rtl_1_1.patch`, which make applies to a copy.
+`eco/rtl_1_1.patch`, and release 2.0's IDCODE through `eco/rtl_2_0.patch`
+after it, which make applies to a copy.
 
 ## Open items
 
 Nothing that the requirements or the locked limits ask for is open, and the
-sign-off has no pending row. These weaknesses are known and stay listed:
+sign-off has no pending row in any release. These weaknesses are known and
+stay listed:
 
-- Utilization is 54.87% of the rows against the specification's 54%. The
-  spare cells take 0.26 points. A core sized for 54% would need a die of
-  about 4,434,000 um2, over the locked goal, so the outline stays frozen.
-- The farthest 1% of the placed cells lie 154 to 182 um from a spare
-  cluster, over the aim of about 150 um.
+- Release 1.0 stays at 54.87% of the rows, as released, against the
+  specification's 54%, and its farthest 1% of the placed cells lie 154 to
+  182 um from a spare cluster. Release 2.0 closes both: 53.61%, and every
+  cell within 146.7 um of a cluster's centre.
+- Release 2.0's spares take 1.45% of the cells, over the specification's
+  about 1%, so that every cell lies within 150 um of a cluster, and its
+  clusters have no buffer: two inverters stand in for one.
+- Release 2.0's own extraction misses the 0.05 ns aim against the
+  sign-off's on one of the 200 worst endpoints (`u_wgt_bank_1.data_launch[58]`,
+  -0.070 ns, the flow's figure the pessimistic one), on a 0.13 pF wire into
+  the `weight_a` channel. The flow's extraction also missed the aim on an
+  earlier 1.0 layout (worst -0.072 ns), so the ECO of every release times
+  the round that finds timing met on the sign-off's extraction
+  (runs/extraction.rst).
+- Release 1.1 changes seven masks: Metal1, Via1, Metal2, Via2 and Metal3
+  with its new wires, and Via3 and Metal4 by removals alone, because the
+  old wires of six touched nets ran partly on Metal4. Holding Via3 and
+  Metal4 would have taken leaving those old segments in place as floating
+  metal or making the held nets special wires in a scratch session from
+  the DEF and splicing the new routes in, and neither was done.
 - No pattern set, fault coverage figure or test of the spare cells, as
   stated under Production test.
 - The timed netlist simulations run at slow and fast only: shift, MBIST,
-  reset and scan write-then-read (the last two since release 1.1's work, on
-  both releases' netlists). The top-level testbench runs on the netlists
-  without delays only. The delays carry no on-chip variation or clock
-  uncertainty, and in MBIST mode checks at the three flops behind lockup
-  latches are excused (runs/timing-simulation.rst).
-- The flow's extraction meets the 0.05 ns aim on the final layout, but it
-  missed it on an earlier one (worst -0.072 ns), so the ECO still times the
-  round that finds timing met on the sign-off's extraction
-  (runs/extraction.rst).
+  reset and scan write-then-read, on every release's netlist. The top-level
+  testbench runs on the netlists without delays only. The delays carry no
+  on-chip variation or clock uncertainty, and in MBIST mode checks at the
+  three flops behind lockup latches are excused (runs/timing-simulation.rst).
 - The sign-off's power figure comes from a run without cell delays, so
   glitch power is left out, as its note says.
 - The sign-off's DRC runs without the kit's extra rules, which it leaves out
   of a release of over 10,000 cells. They ran once on the 1.1 GDS, with no
-  marker (runs/eco_1_1.rst), and never on 1.0's. Density is not checked and
-  the block has no metal fill; the SRAMs are black boxes in DRC and LVS. The
-  chip's fill and full deck run are still to come.
-- The equivalence tool proves the final netlists of both releases equal to
+  marker (runs/eco_1_1.rst), once on the 2.0 GDS (runs/area_recovery.rst),
+  and never on 1.0's. Density is not checked and the block has no metal
+  fill; the SRAMs are black boxes in DRC and LVS. The chip's fill and full
+  deck run are still to come.
+- The equivalence tool proves the final netlists of every release equal to
   their RTL with no undecided point, but only with registers free (4,124
   outputs and macro pins); with registers paired it leaves 512 points
-  undecided. The sign-off's own RTL check still rests 479 of 25,583 compare
-  points on 20,000 random cycles. Every equivalence check holds
+  undecided on 1.0. The sign-off's own RTL check still rests 479 of 25,583
+  compare points on 20,000 random cycles. Every equivalence check holds
   `scan_enable` at 0 and leaves the scan outputs out.
 - Release 1.1: channel 4's two spare inverters lie 149 and 164 um from the
   pins that they serve; an MBIST run leaves `freeze` as it is and clears the
   weights, so software freezes the channels first (integration notes, Warm
-  restart); the MBIST power run was not repeated on 1.1.
+  restart); the MBIST power run was not repeated on 1.1, and it ran on 2.0,
+  whose function is 1.1's.
+- The 1.1 ECO script routes with a command of the layout tool's own, outside
+  `tools/`, which the 2.0 scripts do not use.
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
