@@ -186,8 +186,9 @@ Open items and known weaknesses
 * The spares take 1.45% of the cells against about 1%, to keep every cell
   within 150 um of a cluster, and the cluster has no buffer: two inverters
   stand in for one.
-* The extra-rule DRC of the kit on the 2.0 GDS is in its run record
-  (run record Release 2.0) with its result.
+* The kit's DRC deck with its extra rules ran once on the 2.0 GDS: 862
+  rules, no marker (run record Release 2.0 area recovery). Density was not
+  checked, and the block has no metal fill.
 * No pattern set exists for any release, and each needs its own.
 * Every other open item of 1.0 and 1.1 stays open but the utilization and
   the spare reach: the timed simulations at slow and fast only, glitch

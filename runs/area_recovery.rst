@@ -145,6 +145,22 @@ too.
 The figures of both columns were read by ``flow/report_area.tcl`` from the
 final databases.
 
+DRC with the kit's extra rules
+------------------------------
+
+The release sign-off leaves the kit's extra rules out of a block of over
+10,000 cells. ``signoff run signoff/xpic_2_0_extra_rules.toml --only drc
+--out build/signoff/v2_0_drc_extra -j 4`` ran them once on the 2.0 GDS of
+the layout above, in 83 minutes::
+
+    PASS  drc          3 of 3 items passed, 4972 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+        note: density was not checked
+      deck: ran 862 KLayout rules
+
+No rule gave a marker. Density was not checked, and the block has no metal
+fill.
+
 Not checked here: the trials were single runs at one seed and eight threads,
 and their figures carry the spread of placement. No trial changed the
 synthesis or the RTL.

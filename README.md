@@ -112,6 +112,7 @@ Release 2.0 against the same locked limits and the targets of its own:
 | Flow's extraction against the sign-off's | worst of the 200 worst endpoints within 0.05 ns | median -0.007 ns, worst -0.070 ns (flow pessimistic, one endpoint) | `make v2_0-correlate-extraction` | missed by one endpoint, stated below |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.32% and 98.92%; 30 of 30, 20 of 20 | sign-off run 17 | closed |
 | Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_2_0/` | sign-off run 17, rebuilt | closed |
+| DRC with the kit's extra rules | no marker | 0 markers from 862 rules, density not checked | sign-off DRC with its own configuration, run record Release 2.0 area recovery | closed |
 
 ## Using the repository
 
@@ -277,8 +278,8 @@ stay listed:
   glitch power is left out, as its note says.
 - The sign-off's DRC runs without the kit's extra rules, which it leaves out
   of a release of over 10,000 cells. They ran once on the 1.1 GDS, with no
-  marker (runs/eco_1_1.rst), once on the 2.0 GDS (runs/area_recovery.rst),
-  and never on 1.0's. Density is not checked and the block has no metal
+  marker (runs/eco_1_1.rst), once on the 2.0 GDS, with no marker
+  (runs/area_recovery.rst), and never on 1.0's. Density is not checked and the block has no metal
   fill; the SRAMs are black boxes in DRC and LVS. The chip's fill and full
   deck run are still to come.
 - The equivalence tool proves the final netlists of every release equal to
