@@ -194,7 +194,18 @@ Open items and known weaknesses
   the spare reach: the timed simulations at slow and fast only, glitch
   power, the state after a scan shift, no metal fill or density check, the
   registers-paired equivalence proof, and the sign-off's RTL check resting
-  479 of 25,583 compare points on random cycles.
+  478 of 25,583 compare points of 2.0 on random cycles.
+
+Release runs
+------------
+
+Release 2.0 is commit 91f87e9. A clean clone of it with an empty build
+folder rebuilt and signed off the three releases with ``make signoff`` in
+74 minutes (sign-off run 18, SIGNOFF PASS for 1.0, 1.1 and 2.0, with 30, 31
+and 32 checks passed), and ``signoff run signoff/xpic_2_0.toml --release``
+held every release bar (sign-off run 19), as the run record Release 2.0
+gives. The commits after 91f87e9 add these records and change no input of
+the build.
 
 Rebuilding
 ----------

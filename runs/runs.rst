@@ -231,3 +231,21 @@ recovery).
      - 0
      - 0
      - 912,455
+   * - release 2.0 run 18, ``make signoff`` from empty, three releases
+     - 91f87e9
+     - 1.0, 1.1 and 2.0 sign-off, SIGNOFF PASS for each
+     - +0.641 (2.0)
+     - 0
+     - +0.071 (2.0)
+     - 0
+     - 0
+     - 912,455 (2.0)
+   * - release 2.0 run 19, ``--release``
+     - 91f87e9
+     - release bars of 2.0, SIGNOFF PASS
+     - +0.641
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 912,455

@@ -21,8 +21,8 @@ included. [doc/xpic_layout.png](doc/xpic_layout.png) and
 [doc/xpic_units.png](doc/xpic_units.png) show release 1.0's layout of
 sign-off run 8, which release 1.1 keeps.
 
-**Status: Release 2.0, Release 1.1 (commit 997b3c6) and Release 1.0
-(commit debbc64).** All three are signed off.
+**Status: Release 2.0 (commit 91f87e9), Release 1.1 (commit 997b3c6) and
+Release 1.0 (commit debbc64).** All three are signed off.
 
 Release 2.0 has release 1.1's function, reads IDCODE `0x30000001`, and is a
 new layout on all layers in release 1.0's outline, with the die, rows,
@@ -31,8 +31,13 @@ utilization, which 1.0 missed: its cells take 912,455 um2 against 963,889
 um2, 53.61% of the rows. Its figures come from sign-off run 17 on the layout
 that the scripts of commit d0f796b build: SIGNOFF PASS, 31 checks passed,
 the frozen outline and the goal of at most 928,390 um2 of cells included.
-The release notes ([doc/release_2_0.rst](doc/release_2_0.rst)) give what
-changed and where the area came back, and the run records
+A clean clone of 91f87e9 with an empty build folder rebuilt and signed off
+all three releases with `make signoff` (sign-off run 18, SIGNOFF PASS for
+each), and `signoff run signoff/xpic_2_0.toml --release` held every release
+bar (sign-off run 19, SIGNOFF PASS), as
+[runs/release_2_0.rst](runs/release_2_0.rst) records. The release notes
+([doc/release_2_0.rst](doc/release_2_0.rst)) give what changed and where
+the area came back, and the run records
 [runs/area.rst](runs/area.rst) and
 [runs/area_recovery.rst](runs/area_recovery.rst) the figures behind them.
 
@@ -162,7 +167,8 @@ rebuilt the 1.0 release commit in 26 minutes at eight threads and ended with
 SIGNOFF PASS (runs/release.rst). At commit 2377d7f, whose build inputs are
 those of release 1.1, `make signoff` from an empty build folder rebuilt and
 signed off both releases in 44 minutes (SIGNOFF PASS for each), and at
-997b3c6 in 43.5 minutes (runs/release_1_1.rst).
+997b3c6 in 43.5 minutes (runs/release_1_1.rst). At 91f87e9 it rebuilt and
+signed off all three releases in 74 minutes (runs/release_2_0.rst).
 
 ## Hand-off set
 
