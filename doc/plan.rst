@@ -1279,3 +1279,206 @@ Targets
   within 150 um of a spare cluster's centre on the final layout
   (``flow/check_spares.tcl``). The sign-off's frozen check holds the ports,
   pins, pin order and outline to the 1.0 final layout.
+
+Release 3.0
+-----------
+
+Release 3.0 has the function of release 2.0 with clock gates in front of the
+registers that idle through most of the workload, on a new layout in release
+1.0's outline, so that the block draws at least 15% less than 2.0's 104.2 mW
+at the workload. Its IDCODE reads ``32'h4000_0001`` (version field 4). No
+value at the ports or in the register map changes. The die, the rows, the
+macro places and the pins with their order are those of 1.0 and 2.0.
+
+Sources and flow
+  The RTL of 3.0 is the RTL of 2.0 with ``eco/rtl_3_0.patch``, and the bench
+  is the 2.0 bench with ``eco/bench_3_0.patch``, which changes only the
+  register package. Synthesis runs the script and settings of 1.0, which keep
+  instantiated clock gates. The layout stages run under ``build/v3_0`` with
+  the scripts of 2.0 for every stage but the clock tree, whose 3.0 copy in
+  ``flow/v3_0`` puts the clock gates on the trunk (below).
+
+Where the power went in 2.0
+  The run record Power of release 2.0 gives the figures. Of 104.2 mW, the
+  macros take 34.9 mW for accesses that the transforms all use, the
+  registers 37.4 mW, 26.8 mW of it at their clock pins, the clock tree
+  16.5 mW and the logic 14.9 mW. The bank wrappers, the input and output
+  stages and the register file hold 3,600 registers whose clock pins draw
+  15.7 mW while their values change in 1% to 9% of the cycles. The weight
+  unit already has a gate, open in 30% of the cycles, and the transforms are
+  busy in 99% of them.
+
+Why gates in the RTL
+  Synthesis does not infer gates here. Every core register's asynchronous
+  clear comes from the reset synchronizer through the scan bypass
+  (``test_mode`` selects the port), and synthesis keeps the multiplexer of
+  any enable behind such a clear: a trial with inference on turned 217 bits
+  into gates, against 3,613 with the bypass taken out. The RTL therefore
+  gains gates behind the clock-gate wrapper ``xpic_clock_gate``
+  (``sg13g2_slgcp_1``), each for a group of registers that load together.
+  Where a group loads under one condition, its registers lose their load
+  multiplexers, since the gate does the holding. Where a group's registers
+  load in different states (the weight check and the response), the gate's
+  enable is the union of their 2.0 conditions, and each register keeps its
+  own condition behind the gate. Where a register loaded on every cycle in
+  2.0 (the launch words and the input stage's pipeline), its gate's enable is
+  the condition under which a reader uses it, so its value differs from
+  2.0's only in cycles in which nothing reads it. Every other register keeps
+  its 2.0 load condition exactly. The gated registers are data words, none of
+  which had a reset in 2.0 either. The valid flags, pointers, counters and
+  state registers that make the enables stay on the free clock with their
+  clears.
+
+Gates
+  .. list-table::
+     :header-rows: 1
+
+     * - Group
+       - Gates
+       - Registers a gate
+       - Enable
+       - Edge
+     * - Read word of each two-port bank port (forward, inverse)
+       - 16
+       - 32
+       - the port's read in flight (``a_read_pending``, ``b_read_pending``)
+       - rising
+     * - Launch words of each two-port bank port: address and write data
+       - 16
+       - 40
+       - the port's enable (``a_enable``, ``b_enable``)
+       - falling
+     * - BIST launch words of each two-port bank
+       - 8
+       - 10
+       - the falling-edge copy of the BIST run flag (``bist_enable_launch``)
+       - falling
+     * - Read word, launch words and BIST launch words of each weight bank
+       - 12
+       - 64, 74, 9
+       - read in flight, enable, BIST run flag copy
+       - rising, falling, falling
+     * - Read word, launch words and BIST launch words of each overlap bank
+       - 6
+       - 48, 56, 9
+       - read in flight, enable, BIST run flag copy
+       - rising, falling, falling
+     * - Input stage: sample words, four queue entries, three loader
+         stages, the load words
+       - 9
+       - 52, 58 each, 58 each, 164
+       - ``in_ready``; the entry's write; ``issue`` and the stage flags;
+         ``stage_valid[3]``
+       - rising
+     * - Output stage: four queue entries
+       - 4
+       - 52
+       - the entry's write (``push`` at its pointer)
+       - rising
+     * - Register file: captured access, weight check, response
+       - 3
+       - 49, 62, 33
+       - ``accept``; the MAGNITUDE and ACCUMULATE states; the EXECUTE state
+         and the window's end
+       - rising
+
+  The 74 gates hold 3,020 registers, 42% of the block's. With the weight
+  unit's and the MBIST controller's gates the block has 76. By the record's
+  clock energy of 36 fJ a cycle, the gates should save about 11 mW at the
+  registers' clock pins and 2 mW in the tree below them: read words 2.3 mW,
+  launch words 3.9 mW, input stage 2.9 mW, output stage 1.2 mW, register
+  file 0.7 mW, and the gates' own clock pins cost 0.7 mW back. The
+  transforms, whose banks are busy in 99% of the cycles, get no gate, and
+  the weight unit keeps its single gate.
+
+  The BIST launch gates take the falling-edge copy of the run flag, not the
+  flag itself. The copy is each wrapper's ``bist_enable_launch``, a 2.0
+  register on the free clock with a clear, so the path from the controller
+  to it is 2.0's, and the path from the copy to the gate stays inside the
+  wrapper. The flag itself runs from the MBIST controller to all 14 banks and
+  missed the gate's half cycle by 0.12 ns at slow in the first trial. The
+  controller raises the flag two cycles before its first access and drops it
+  a cycle after its last, so the words still load at every falling edge on
+  which an access is launched. The MBIST runs of the testbench and of the
+  netlist simulations cover this.
+
+Clock tree
+  A gate's own tree is built first. The gate then hangs on the trunk, not on
+  a branch's leaves, so that the trunk's build balances the gate's tree with
+  the branches: at the leaves, the gated registers came 0.75 ns after the
+  rest in the first trial. Each falling-edge gate gets an inverter of its own
+  beside it on the trunk. The placer puts each gate among its registers.
+  The inversion of a falling-edge gate's clock is in the RTL (the wrapper's
+  ``clk_inverted``), so the netlist and the RTL agree on every gate's
+  polarity, and the equivalence proof of the final netlist covers the
+  tree's inverters.
+
+Enable timing
+  Each gate's latch holds the enable while its clock is high, and the timer
+  checks the enable's setup and hold at the gate (the clock-gating check) in
+  every mode at both corners, with the locked limits. A rising-edge gate has
+  the full cycle, less the gate's clock lead of about 0.9 ns, since its
+  clock comes from the trunk. A falling-edge gate has half a cycle from the
+  rising edge, less the same lead, so about 2.5 ns at slow, where the launch
+  words' data pins had the half cycle without the lead in 2.0. Every enable
+  is the output of a rising-edge register or a few gates behind registers of
+  the same clock, so none crosses a clock domain. The sample gate's enable,
+  ``in_ready``, is a register of the input stage, high in 10% of the
+  workload's cycles.
+
+Test
+  Every new gate takes ``scan_hold`` (``test_mode`` and ``scan_enable``) as
+  its test enable, so it is open through every shift, and the chains shift
+  as in 2.0. In capture, ``scan_enable`` is low and each gate follows its
+  functional enable, so the enable logic is tested and a register behind a
+  closed gate keeps its shifted value, as pattern generation must model. The
+  weight unit's and the MBIST controller's gates stay open through all of
+  test mode, as in 2.0. The chains are stitched by clock and edge, as
+  before: a gated register is a ``core_clk`` register, so the gates add no
+  lockup latch, and the skew between gated and free neighbours in a chain is
+  timed in shift mode and repaired for hold. MBIST runs in function, started
+  from the TAP or from the bus: the read and launch gates follow the BIST
+  reads and accesses through the wrappers' own decode, and no register of a
+  BIST path sits behind the weight unit's gate. No pattern set is part of
+  this release. Pattern generation must model the gates, their latches and,
+  for a falling-edge gate, that its enable comes from the rising-edge
+  registers captured in the same pulse. The enables of the weight unit's and
+  the MBIST controller's gates are not observed in capture, because those
+  gates stay open through test mode.
+
+Reset and mode changes
+  No gated register has a reset, in 3.0 or in 2.0. Every enable is low while
+  the core reset is asserted, because the registers that make it reset to
+  idle, so the gates are closed through reset and open again with the first
+  access after it. A register behind a gate never needs an edge to take a
+  reset value, and no port or register-map value reads a gated word before
+  its first load after reset. A change between function and test mode
+  changes ``test_mode`` through the TAP while ``scan_enable`` is low, so a
+  new gate's test enable rises only when the tester raises ``scan_enable``
+  for a shift. ``test_mode`` comes from the TAP's clock and enters the weight
+  unit's and the MBIST controller's gates unsynchronized, as in 2.0, so the
+  test set-up pulses the resets after a test before functional use.
+
+Targets
+  The 3.0 sign-off configuration holds the workload power at 88.5 mW at most
+  as a goal on ``power_mw``, and the cell area at 928,390 um2 at most, with
+  the frozen outline, pins and pin order of 1.0. Every other target of 2.0
+  holds, the clock insertion and skew measured at every register, those
+  behind gates included. The spares take about 1% of the cells, with a
+  buffer in every cluster, and every placed cell lies within 150 um of a
+  cluster's centre. A cluster holds a buffer, a NAND2, a NOR2 and a scan
+  flop with their ties. The spare flops stay on the free clock, as in 2.0,
+  and no spare clock gate is added.
+
+The workload
+  The power figure is the testbench's sustained workload: 80 bursts back to
+  back at 906 cycles a block, against the 1,024 cycles that the channel rate
+  allows, without bus traffic and without MBIST. At the channel rate the
+  transforms idle in about 12% more of the cycles, so the figure is the
+  upper one for this traffic. The sign-off computes the macros' clock power
+  from the duties of their enable, read and write pins taken one by one.
+
+Operand isolation
+  Gating the arithmetic's inputs is not taken. The logic draws 14.9 mW, most
+  of it in the transforms' multipliers, and the transforms are busy in 99%
+  of the workload's cycles.
