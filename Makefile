@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/netsim.mk
 include flow/backend.mk
 include tools/sdfsim.mk
+include tools/eco.mk
 include flow/release_1_1.mk
 include flow/release_2_0.mk
 

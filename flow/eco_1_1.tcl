@@ -266,7 +266,9 @@ dict for {name net} $touched {
     }
     lappend names $name
 }
-set_net_routing -layers Metal2-Metal3 [get_nets $names]
+require {[info exists ::env(ECO_HOOK)]} "ECO_HOOK names no file of the layout tool's layer rule"
+source $::env(ECO_HOOK)
+route_on_layers $names Metal2 Metal3
 set channel [open $output/nets_rerouted.txt w]
 puts $channel [join [lsort $names] \n]
 close $channel

@@ -34,11 +34,11 @@ $(V11)/synth/xpic.v: $(STAMPS)/v1_1_synth
 # free, with only the touched nets routed again
 .PHONY: v1_1-eco
 v1_1-eco: $(V11)/eco/xpic.odb
-$(STAMPS)/v1_1_eco: build/final/xpic.odb build/final/xpic.spef flow/eco_1_1.tcl $(BACKEND_TCL) $(SDC) FORCE
+$(STAMPS)/v1_1_eco: build/final/xpic.odb build/final/xpic.spef flow/eco_1_1.tcl $(ECO_HOOK) $(BACKEND_TCL) $(SDC) FORCE
 	$(stamp)
 $(V11)/eco/xpic.odb: $(STAMPS)/v1_1_eco
 	@rm -rf $(V11)/eco && mkdir -p $(V11)/eco
-	$(call timed,v1_1-eco,BUILD=$(V11) $(call BACKEND_LAYOUT,flow/eco_1_1.tcl,$(V11)/eco/eco.log),$(V11)/eco/eco.log)
+	$(call timed,v1_1-eco,BUILD=$(V11) ECO_HOOK=$(ECO_HOOK) $(call BACKEND_LAYOUT,flow/eco_1_1.tcl,$(V11)/eco/eco.log),$(V11)/eco/eco.log)
 	@grep -E "^ECO: (took|[0-9]+ nets)" $(V11)/eco/eco.log
 
 # Final layout and views of release 1.1, written from the ECO's database by the final stage of release 1.0

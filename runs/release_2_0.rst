@@ -50,8 +50,10 @@ Own checks and simulations of 2.0 in the same run::
     check_spares failed on the broken layout, as it must
     scan: PASS, 16 chains, every latency equals the flop count, four flushes intact
     mbist: PASS, 14 macros, 0 faults expected and found
-    equivalence-final: eqcheck exit 0, 4124 compare points
-    v2_0-equivalence-bad: eqcheck found the difference, as it must
+
+The equivalence proof of the 2.0 final netlist passed with 4,124 compare
+points, and the proof against the 1.1 RTL failed at ``u_tap.data_shift[28]``,
+as it must. The tools' own lines are in ``tools/README.rst``.
 
 The 2.0 GDS is 99,245,682 bytes, and the views that the repository does not
 keep hash as ``handoff_2_0/checksums.sha256`` gives.
