@@ -96,7 +96,7 @@ Warm restart
 From release 1.1 on, every channel reads ``CHAN_CFG.freeze = 1`` after a
 core reset, so no channel adapts until you release it. In release 1.0 the
 channels adapt from zero weights at once (``freeze = 0``). To restart a beam
-pair with the weights that your software saved, in 1.1 and 2.0:
+pair with the weights that your software saved, in 1.1, 2.0 and 3.0:
 
 #. Release ``core_rst_n`` and ``fabric_rst_n``, and wait for
    ``STATUS.ready``. The weight macros are cleared by then, so every weight
@@ -125,7 +125,7 @@ An MBIST run clears the weight macros and leaves ``CHAN_CFG`` as it is. Before
 you start a run from the bus, write ``freeze = 1`` to every channel, and after
 it restore the weights and write ``freeze = 0`` again. After a run started
 from the TAP, do the same or reset the core. Read the IDCODE through the TAP
-(version field 31:28: 1 for release 1.0, 2 for 1.1 and 3 for 2.0) to tell
+(version field 31:28: 1 for release 1.0, 2 for 1.1, 3 for 2.0 and 4 for 3.0) to tell
 which reset value applies.
 
 Port budgets
@@ -196,14 +196,17 @@ that a pattern can write and read every macro.
        which lie on no chain, and a test of the TAP's own state and
        instruction registers beyond the TAP instructions.
 
-Each of the three releases needs its own pattern set. In release 1.1 the
+Each of the four releases needs its own pattern set. In release 1.1 the
 chain bits of the eight ``chan_freeze`` flops hold the complement of
 ``freeze``, and the changed cones capture other values, so patterns made for
 1.0 fail on a good 1.1 die. Release 2.0 is a new layout on all layers that
-recovers cell area, with the outline, pins and pin order of 1.0. Read the
-IDCODE through the TAP first, and apply the set made from that release's
-netlist and chain description (``handoff/`` for 1.0, ``handoff_1_1/`` for 1.1
-and ``handoff_2_0/`` for 2.0).
+recovers cell area, with the outline, pins and pin order of 1.0, and release
+3.0 is another that adds clock gates in the same outline. In 3.0 a scan flop
+behind a closed gate keeps its value in capture, so the pattern generator must
+model the gates (the chain description's set-up says which). Read the IDCODE
+through the TAP first, and apply the set made from that release's netlist and
+chain description (``handoff/`` for 1.0, ``handoff_1_1/`` for 1.1,
+``handoff_2_0/`` for 2.0 and ``handoff_3_0/`` for 3.0).
 
 The chain description begins with the set-up that a pattern generator needs:
 the TAP sequence that enters ``SCAN_MODE``, the states of ``scan_enable``, the

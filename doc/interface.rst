@@ -337,8 +337,8 @@ driven in Shift-IR and Shift-DR only (otherwise 0).
    * - 0001
      - ``IDCODE`` (after reset)
      - 32 bits, parameter ``IDCODE``: 0x10000001 in release 1.0,
-       0x20000001 in release 1.1 and 0x30000001 in release 2.0 (version
-       field 31:28)
+       0x20000001 in release 1.1, 0x30000001 in release 2.0 and 0x40000001
+       in release 3.0 (version field 31:28)
    * - 1000
      - ``SCAN_MODE``
      - bypass (1 bit); ``test_mode`` is 1 while this instruction is current

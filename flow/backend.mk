@@ -159,7 +159,7 @@ final-netsim: build/final/xpic.v build/final/xpic_chains.txt
 # Sign-off: timing and limits alone between layouts, power and IR drop over the MBIST run, and the whole
 # run on the final layout, with the full equivalence proof of the final netlist. The MBIST run is held to
 # the specification's 1.6% for the workload, which is tighter than the 2% allowed during MBIST. Release 1.1
-# is then built on release 1.0's database and signed off, and release 2.0 is built and signed off.
+# is then built on release 1.0's database and signed off, and releases 2.0 and 3.0 are built and signed off.
 signoff-slack: build/final/xpic.def
 	signoff run signoff/xpic.toml --only slack,electrical --out build/signoff/slack -j $(THREADS)
 signoff-mbist: $(VIEWS)
@@ -169,3 +169,4 @@ signoff: views backend-checks backend-bad-cases final-netsim sdf-sim sdf-sim-bad
 	signoff run signoff/xpic.toml -j $(THREADS)
 	$(MAKE) v1_1-signoff
 	$(MAKE) v2_0-signoff
+	$(MAKE) v3_0-signoff

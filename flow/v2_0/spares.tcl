@@ -12,6 +12,11 @@ set spare_mix {
 }
 set spare_tie_fanout 8
 
+# Take a later release's own mix from the file that SPARE_MIX names
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+    source $::env(SPARE_MIX)
+}
+
 # The flops hang on the core clock, so that the tree reaches them and the timer sees them clocked
 set spare_clock_port core_clk
 
