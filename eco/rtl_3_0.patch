@@ -43,7 +43,22 @@
  
    input  logic             in_valid,
    input  logic             in_first,
-@@ -93,6 +94,12 @@
+@@ -77,7 +78,7 @@
+   logic        ready_next;
+ 
+   // Sample queue
+-  sample_t     queue [DEPTH];
++  sample_t [DEPTH-1:0] queue;
+   logic [1:0]  write_pointer;
+   logic [1:0]  read_pointer;
+   logic [2:0]  queue_count;
+@@ -88,11 +89,17 @@
+ 
+   // Loader pipeline
+   logic        stage_valid [1:3];
+-  sample_t     stage [1:3];
++  sample_t [3:1] stage;
+   logic        last_macro;
    logic        overlap_clearing;
    logic [7:0]  clear_address;
    logic [47:0] old_sample;
@@ -163,6 +178,15 @@
  
    input  logic             start,
    input  logic             pair,
+@@ -56,7 +57,7 @@
+   logic [3:0]  committed;
+ 
+   // Prefetch queue
+-  sample_t     queue [DEPTH];
++  sample_t [DEPTH-1:0] queue;
+   sample_t     incoming;
+   sample_t     head;
+   logic [1:0]  write_pointer;
 @@ -64,6 +65,7 @@
    logic [2:0]  queue_count;
    logic        push;
@@ -303,7 +327,7 @@
    // Macro pins after scan gating
    logic        men_pin;
    logic        bist_men_pin;
-@@ -70,10 +76,35 @@
+@@ -70,10 +76,37 @@
      end
    end
  
@@ -322,9 +346,11 @@
 +  // The BIST gate takes the falling-edge copy of the run flag, whose path stays inside the
 +  // wrapper. The controller raises the flag two cycles before its first access and drops it a
 +  // cycle after its last, so the words load from the first falling edge after the copy rises.
++  // The gate is open in test mode too, so that the words are clocked in capture, where the copy
++  // is held low and a chain may end on one of them.
 +  xpic_clock_gate u_bist_launch_gate (
 +    .clk         (clk_inverted),
-+    .enable      (bist_enable_launch),
++    .enable      (bist_enable_launch | test_mode),
 +    .test_enable (scan_hold),
 +    .gated_clk   (bist_launch_clk)
 +  );
@@ -340,7 +366,7 @@
      bist_address_launch <= bist_address;
      bist_data_launch <= bist_data;
    end
-@@ -131,11 +162,17 @@
+@@ -131,11 +164,17 @@
      expect_data <= expect_launch;
    end
  
@@ -377,7 +403,7 @@
    // Macro pins after scan gating
    logic        men_pin;
    logic        bist_men_pin;
-@@ -73,11 +79,36 @@
+@@ -73,11 +79,38 @@
      end
    end
  
@@ -396,9 +422,11 @@
 +  // The BIST gate takes the falling-edge copy of the run flag, whose path stays inside the
 +  // wrapper. The controller raises the flag two cycles before its first access and drops it a
 +  // cycle after its last, so the words load from the first falling edge after the copy rises.
++  // The gate is open in test mode too, so that the words are clocked in capture, where the copy
++  // is held low and a chain may end on one of them.
 +  xpic_clock_gate u_bist_launch_gate (
 +    .clk         (clk_inverted),
-+    .enable      (bist_enable_launch),
++    .enable      (bist_enable_launch | test_mode),
 +    .test_enable (scan_hold),
 +    .gated_clk   (bist_launch_clk)
 +  );
@@ -415,7 +443,7 @@
      bist_address_launch <= bist_address;
      bist_data_launch <= bist_data;
    end
-@@ -138,11 +169,17 @@
+@@ -138,11 +171,17 @@
      expect_data <= expect_launch;
    end
  
@@ -454,7 +482,7 @@
    // Macro pins after scan gating
    logic        a_men_pin;
    logic        b_men_pin;
-@@ -103,12 +111,47 @@
+@@ -103,12 +111,49 @@
      end
    end
  
@@ -480,9 +508,11 @@
 +  // The BIST gate takes the falling-edge copy of the run flag, whose path stays inside the
 +  // wrapper. The controller raises the flag two cycles before its first access and drops it a
 +  // cycle after its last, so the words load from the first falling edge after the copy rises.
++  // The gate is open in test mode too, so that the words are clocked in capture, where the copy
++  // is held low and a chain may end on one of them.
 +  xpic_clock_gate u_bist_launch_gate (
 +    .clk         (clk_inverted),
-+    .enable      (bist_enable_launch),
++    .enable      (bist_enable_launch | test_mode),
 +    .test_enable (scan_hold),
 +    .gated_clk   (bist_launch_clk)
 +  );
@@ -503,7 +533,7 @@
      bist_address_launch <= bist_address;
      bist_data_a_launch <= bist_data;
      bist_data_b_launch <= bist_data;
-@@ -198,14 +241,28 @@
+@@ -198,14 +243,28 @@
      b_expect_data <= b_expect;
    end
  
