@@ -50,3 +50,20 @@ xpic_2_0,setup_slack_ns,0.641315
 xpic_2_0,synth_cells,44105
 xpic_2_0,timed_endpoints,66276
 xpic_2_0,wire_length_um,4.51385e+06
+xpic_3_0,bench_block_cycles,906
+xpic_3_0,bench_latency_cycles,2942
+xpic_3_0,bench_mbist_end_ns,114128
+xpic_3_0,bench_mbist_start_ns,76519
+xpic_3_0,cell_area_um2,888461
+xpic_3_0,core_area_um2,4.09805e+06
+xpic_3_0,die_area_um2,4.36454e+06
+xpic_3_0,excepted_endpoints,1828
+xpic_3_0,exceptions,27
+xpic_3_0,hold_slack_ns,0.078635
+xpic_3_0,max_delays_ns,27.353
+xpic_3_0,period_ns,7.353
+xpic_3_0,power_mw,85.5753
+xpic_3_0,setup_slack_ns,0.787736
+xpic_3_0,synth_cells,40480
+xpic_3_0,timed_endpoints,65152
+xpic_3_0,wire_length_um,4.60443e+06
