@@ -20,6 +20,7 @@ include flow/backend.mk
 include tools/sdfsim.mk
 include tools/eco.mk
 include tools/power.mk
+include tools/units.mk
 include flow/release_1_1.mk
 include flow/release_2_0.mk
 include flow/release_3_0.mk
@@ -60,9 +61,9 @@ ci-release-2-0: v2_0-sources
 	python3 model/registers.py --revision 2.0 --package build/v2_0/src/tb/xpic_regmap_pkg.sv
 	signoff run signoff/xpic_2_0.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_2_0
 
-# Release 3.0: the patches apply, the register package matches the map of 3.0, and the patched bench
-# passes on the patched RTL
-ci-release-3-0: v3_0-sources
+# Release 3.0: the patches apply, the register package matches the map of 3.0, the wrapper's clock gates
+# pass their unit test and fail it when broken, and the patched bench passes on the patched RTL
+ci-release-3-0: v3_0-sources v3_0-gating-test v3_0-gating-test-bad
 	python3 model/registers.py --revision 3.0 --package build/v3_0/src/tb/xpic_regmap_pkg.sv
 	signoff run signoff/xpic_3_0.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_3_0
 

@@ -196,8 +196,7 @@ v3_0-mbist: $(V30_VIEWS)
 
 # Sign-off of release 3.0, after its views, own checks, netlist simulations and equivalence proof
 v3_0-signoff: v3_0-views v3_0-backend-checks v3_0-spares-bad v3_0-netsim v3_0-sdf-sim v3_0-mbist v3_0-equivalence \
-    v3_0-equivalence-gate-bad \
-    v3_0-equivalence-bad
+    v3_0-equivalence-gate-bad v3_0-equivalence-bad v3_0-gating-test v3_0-gating-test-bad
 	signoff run signoff/xpic_3_0.toml -j $(THREADS)
 
 # Pictures of the release 3.0 layout, from its final DEF
