@@ -14,6 +14,9 @@ by a reviewer who had only the requirements, the two change requests and the
 plan. Findings R6-1 to R6-7 come from a review of the release 2.0 area
 recovery plan (specification, Release 2.0) by a reviewer who had only the
 requirements, the run record Cell area of release 1.0 and the plan.
+Findings R7-1 to R7-19 come from a review of the release 3.0 clock-gating
+plan (specification, Release 3.0) by a reviewer who had only the
+requirements, the run record Power of release 2.0 and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +381,175 @@ requirements, the run record Cell area of release 1.0 and the plan.
      - A trial with and without it on the 2.0 netlist: 921,623 um2 against
        912,455 um2, with setup and hold within 10 ps.
      - Run record Release 2.0 area recovery.
+   * - R7-1
+     - high
+     - By the plan's own estimate the gates saved 12.3 mW, which left the
+       block at about 91.9 mW against 88.5 mW, and the output stage's share
+       was more than its registers draw.
+     - The power is judged on the routed layout by the sign-off's power
+       check, held as a goal on ``power_mw`` in the 3.0 configuration, with
+       the figures by class against 2.0's in the release notes. The goal is
+       the specification's, so a miss fails the sign-off.
+     - Sign-off run 21, power and goals: 85.58 mW (86.24 mW in the first
+       routed trial, run record Release 3.0 power recovery).
+   * - R7-2
+     - high
+     - A falling-edge gate's enable has half a cycle less the gate's clock
+       lead from the trunk, about 2.5 ns at slow, where 2.0's launch words had
+       the whole half cycle. A late enable leaves the launch words unloaded
+       for an access, which writes the wrong word without any error.
+     - The plan gives the budget. The timer checks every gate's enable in
+       every mode at both corners.
+     - Sign-off run 21, timing and slack, the clock-gating checks in every
+       scene: setup +0.788 ns at slow (shift +0.865 ns), hold +0.079 ns at
+       fast. The first trial's BIST gate missed by 0.12 ns (run record
+       Release 3.0 power recovery).
+   * - R7-3
+     - medium
+     - The BIST launch gates' copy of the run flag only moves the long path
+       from the MBIST controller if the copy sits in each bank, and a copy
+       behind the controller's own gate would keep the gates open after a
+       run.
+     - The copy is each wrapper's 2.0 ``bist_enable_launch``, on the free
+       clock with a clear, so the path to it is 2.0's. The controller raises
+       the flag two cycles before its first access and drops it a cycle after
+       its last.
+     - The testbench's MBIST tests from the TAP and from the bus on the 3.0
+       RTL, the MBIST netlist simulations of the final netlist with and
+       without delays, and the sign-off's timing.
+   * - R7-4
+     - high
+     - Read as dropping the clears of up to 3,020 registers, the plan would
+       leave the output queue and the response stale or unknown after a core
+       reset.
+     - The gated registers are data words without a reset in 2.0 as in 3.0,
+       and no port or register-map value reads one before its first load. The
+       plan says so.
+     - The testbench's reset tests on the 3.0 RTL, and the reset netlist
+       simulation from X (``make v3_0-netsim``).
+   * - R7-5
+     - medium
+     - A valid flag inside a gated group could never clear itself once its
+       gate closed, and a loader stage would never drain.
+     - The valid flags, pointers, counters and state registers stay on the
+       free clock with their clears. The plan says so.
+     - The testbench's workload and traffic tests on the 3.0 RTL, and the
+       equivalence proof of the final netlist against the 3.0 RTL.
+   * - R7-6
+     - medium
+     - With the load multiplexers gone, a group whose registers load in
+       different states (the weight check) would load every register in
+       every state of the union.
+     - Each register keeps its own 2.0 condition behind a gate whose enable
+       is the union. Only groups with one condition lose their multiplexers.
+     - The testbench's weight-write tests on the 3.0 RTL, and the equivalence
+       proof of the final netlist against the 3.0 RTL.
+   * - R7-7
+     - low
+     - The sample gate takes ``in_ready`` alone, so it clocks whenever the
+       input is ready, whether or not a sample arrives.
+     - Kept: ``in_ready`` is high in 10% of the workload's cycles, and every
+       reader qualifies the words with the accept.
+     - Run record Release 3.0 power recovery, input stage by unit.
+   * - R7-8
+     - medium
+     - Gates on the trunk part the gated and free clocks early, which costs
+       common-path credit and can cost insertion, skew and hold buffers.
+     - The release holds 3.0 ns of insertion, 0.6 ns of skew and 10% of hold
+       buffers at every register, those behind gates included.
+     - ``make v3_0-backend-checks``: ``core_clk`` 2.222 ns of insertion and
+       0.435 ns of skew at slow, hold buffers 1.11%. Sign-off run 21 clocks:
+       1.844 ns and 0.414 ns.
+   * - R7-9
+     - medium
+     - The response and the captured access cross to and from the bus clock.
+       A load between the response and its acknowledge would give the bus a
+       mix of old and new bits.
+     - Each crossing word's gate enable is exactly its 2.0 load condition:
+       ``accept`` after the synchronized request, and the EXECUTE state or
+       the window's end, both on the core side before the acknowledge.
+     - The sign-off's crossings check, and the testbench's bus tests on the
+       3.0 RTL.
+   * - R7-10
+     - medium
+     - The plan left the capture scheme, the pattern generator's model of the
+       gates and the lost observation of the two test-mode gates' enables
+       unsaid.
+     - The plan states that a scan flop behind a closed gate keeps its value
+       in capture, what a pattern generator must model, and that the weight
+       unit's and the MBIST controller's gate enables are not observed. No
+       pattern set is part of the release, which stays an open item.
+     - Not covered: no pattern set exists for any release.
+   * - R7-11
+     - low
+     - A gated register between free ones in a chain crosses the branch
+       twice, and each crossing may need hold buffers in shift.
+     - Shift mode is timed at fast for hold and repaired, as in 2.0.
+     - Sign-off of 3.0 in shift mode at fast, the hold-buffer check, and the
+       shift simulations with the delays of slow and fast.
+   * - R7-12
+     - low
+     - ``test_mode`` enters the weight unit's and the MBIST controller's gates
+       unsynchronized, so leaving test mode with the core clock running can
+       cut a pulse.
+     - As in 2.0: the test set-up pulses the resets after a test. The plan
+       says so.
+     - Not covered by a test: it is a tester sequence.
+   * - R7-13
+     - medium
+     - An MBIST run started from the bus in function would fail if a register
+       of a BIST path sat behind the weight unit's gate.
+     - No BIST path register is behind that gate. The plan says so.
+     - The testbench's MBIST test started from the bus in mid-traffic on the
+       3.0 RTL.
+   * - R7-14
+     - medium
+     - The workload runs 906 cycles a block without bus traffic or MBIST, and
+       the sign-off weights the macros' clock power by their pins' duties one
+       by one.
+     - The plan states the workload and the method. A netlist run of the
+       workload with the macros' states counted together put the macros'
+       clock pins at 38.8 mW against 32.8 mW in release 2.0, which the
+       release notes list.
+     - Run record Release 3.0 power recovery.
+   * - R7-15
+     - medium
+     - Nothing proves 3.0 equal to 2.0 at the ports, because the launch words
+       and the input stage's words now differ by design.
+     - Listed as a weakness. The 3.0 netlist is proved equal to the 3.0 RTL,
+       and the 3.0 RTL passes the locked bench with the 3.0 register package.
+     - ``make v3_0-equivalence``, and sign-off run 21's bench, coverage and
+       mutants on the 3.0 RTL. Two mutants survive the locked bench (an
+       inverted test enable, the BIST gate without ``test_mode``), and the
+       wrapper's unit test ``make v3_0-gating-test`` kills both. Against the
+       2.0 RTL the proof fails on 1,573 points, as it must.
+   * - R7-16
+     - low
+     - A tree-stage inverter in front of a falling-edge gate could leave the
+       netlist's clock polarity unlike the RTL's.
+     - The inversion is in the RTL wrapper, and the tree only moves the gate
+       onto an inverter of its own on the trunk.
+     - ``make v3_0-equivalence`` on the final netlist.
+   * - R7-17
+     - low
+     - The IDCODE change is seen at the TAP, and the version field's meaning
+       was not stated.
+     - The version field counts the releases (4 for 3.0). The plan speaks of
+       port values other than the IDCODE.
+     - The testbench's TAP test with the 3.0 register package, and
+       ``make v3_0-equivalence-bad`` (a copy of the RTL with 2.0's IDCODE
+       fails at ``u_tap.data_shift[28]`` to ``[30]``).
+   * - R7-18
+     - low
+     - The spare flops stay on the free clock (about 0.4 mW), and no spare
+       clock gate is added for an ECO on a gate.
+     - Stated as they are: the clusters hold a buffer, a NAND2, a NOR2 and a
+       flop, 510 cells or 0.99% of the placed cells.
+     - ``flow/check_spares.tcl`` in ``make v3_0-backend-checks`` (farthest
+       cell 147.9 um).
+   * - R7-19
+     - low
+     - The 3.0 RTL is a patch in ``eco/`` on an architecture change.
+     - As the release procedure asks: ``rtl/`` stays as released, and each
+       release's RTL is the base with its patches.
+     - The clean-clone ``make signoff`` of all four releases.

@@ -1312,8 +1312,8 @@ Why gates in the RTL
   Synthesis does not infer gates here. Every core register's asynchronous
   clear comes from the reset synchronizer through the scan bypass
   (``test_mode`` selects the port), and synthesis keeps the multiplexer of
-  any enable behind such a clear: a trial with inference on turned 217 bits
-  into gates, against 3,613 with the bypass taken out. The RTL therefore
+  any enable behind such a clear: a trial with inference on release 2.0's
+  RTL turned 234 bits into gates, against 2,296 with the bypass taken out. The RTL therefore
   gains gates behind the clock-gate wrapper ``xpic_clock_gate``
   (``sg13g2_slgcp_1``), each for a group of registers that load together.
   Where a group loads under one condition, its registers lose their load

@@ -10,7 +10,8 @@ run 8 (run record Closure), and every later whole run is held to within 2%
 of it. Run 6 wrote the one before. Sign-off run 11, on release 1.1, wrote
 the rows of ``xpic_1_1`` (run record Release 1.1 ECO), and sign-off run 17,
 on release 2.0, the rows of ``xpic_2_0`` (run record Release 2.0 area
-recovery).
+recovery), and sign-off run 21, on release 3.0, the rows of ``xpic_3_0`` (run
+record Release 3.0 power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,30 @@ recovery).
      - 0
      - 0
      - 912,455
+   * - 3.0 trial 3, sign-off ``--only power,clocks,slack`` (run record Release 3.0 power recovery)
+     - working tree before 37ca250
+     - routed, ECO met in round 1; 86.24 mW
+     - +0.937
+     - 0
+     - +0.075
+     - 0
+     - not read
+     - not read
+   * - release 3.0 sign-off run 20 (``--record``)
+     - 37ca250
+     - whole sign-off, SIGNOFF FAIL on rtl and constrained
+     - +0.908
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 912,825
+   * - release 3.0 sign-off run 21 (``--record``)
+     - 5f6e14e
+     - whole sign-off, SIGNOFF PASS; 85.58 mW
+     - +0.788
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 888,461

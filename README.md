@@ -9,20 +9,40 @@ valid half of each frame to the routing switch. The block is flat, in the IHP
 SG13G2 PDK at 136 MHz, with 14 SRAM macros, full scan, MBIST on every macro
 and an IEEE 1149.1 TAP.
 
-![Routed layout of release 2.0](doc/xpic_layout_2_0.png)
+![Routed layout of release 3.0](doc/xpic_layout_3_0.png)
 
-The picture shows the routed layout of release 2.0 from sign-off run 17
-([runs/area_recovery.rst](runs/area_recovery.rst)): the forward banks and
-the overlap buffer in the west column, the inverse and weight banks in the
-east column, each pair's wrappers in the channel between its two macros, and
-the logic in the central region. [doc/xpic_units_2_0.png](doc/xpic_units_2_0.png)
-shows the same layout's placed cells coloured by unit, the spare cells
-included. [doc/xpic_layout.png](doc/xpic_layout.png) and
+The picture shows the routed layout of release 3.0 from sign-off run 21
+([runs/power_recovery_3_0.rst](runs/power_recovery_3_0.rst)): the forward
+banks and the overlap buffer in the west column, the inverse and weight banks
+in the east column, each pair's wrappers in the channel between its two
+macros, and the logic in the central region.
+[doc/xpic_units_3_0.png](doc/xpic_units_3_0.png) shows the same layout's
+placed cells coloured by unit, the spare cells included. The pictures of
+release 2.0 (sign-off run 17) are [doc/xpic_layout_2_0.png](doc/xpic_layout_2_0.png)
+and [doc/xpic_units_2_0.png](doc/xpic_units_2_0.png), and
+[doc/xpic_layout.png](doc/xpic_layout.png) and
 [doc/xpic_units.png](doc/xpic_units.png) show release 1.0's layout of
 sign-off run 8, which release 1.1 keeps.
 
-**Status: Release 2.0 (commit 91f87e9), Release 1.1 (commit 997b3c6) and
-Release 1.0 (commit debbc64).** All three are signed off.
+**Status: Release 3.0 (the commit that adds its release notes, whose build
+inputs are those of fa42892), Release 2.0 (commit 91f87e9), Release 1.1
+(commit 997b3c6) and Release 1.0 (commit debbc64).** All four are signed off.
+
+Release 3.0 has release 2.0's function with clock gates in front of the
+registers that idle through most of the workload, reads IDCODE
+`0x40000001`, and is a new layout on all layers in the outline of 1.0 and
+2.0. It draws 85.58 mW at the workload against 2.0's 104.17 mW, 17.9% less,
+where the specification asks for at most 88.5 mW. Its figures come from
+sign-off run 21 on the layout that the scripts of commit 5f6e14e build:
+SIGNOFF PASS, 31 checks passed, the frozen outline and the goals on power
+and cell area included. The later commits d9be06b and fa42892 add the
+wrapper's unit test and change no input of the layout. The release notes
+([doc/release_3_0.rst](doc/release_3_0.rst)) give what changed, where the
+power went and what stays open, and the run records
+[runs/power.rst](runs/power.rst) and
+[runs/power_recovery_3_0.rst](runs/power_recovery_3_0.rst) the figures
+behind them. The clean-clone rebuild of all four releases and the release
+run of 3.0 are in [runs/release_3_0.rst](runs/release_3_0.rst).
 
 Release 2.0 has release 1.1's function, reads IDCODE `0x30000001`, and is a
 new layout on all layers in release 1.0's outline, with the die, rows,
@@ -58,11 +78,13 @@ taken, the figures and what stays open.
 Release 1.0's figures come from sign-off run 8 on the layout that the scripts
 of commit 016f178 build, and a clean clone of debbc64 rebuilt them (sign-off
 runs 9 and 10, [runs/release.rst](runs/release.rst)). No later commit changes
-an input of its build but one comment of the 1.1 ECO script: `make` still
-rebuilds the 1.0 database, the 1.1 ECO is a script on it, the RTL and bench
-changes of 1.1 and 2.0 are patches in `eco/`, and 2.0's layout runs in a
-folder of its own. The table below gives release 1.0's figures; those of 1.1
-and 2.0 follow it.
+an input of its build: `make` still rebuilds the 1.0 database, the 1.1 ECO
+is a script on it, whose layout tool's own layer rule now sits behind
+`tools/eco_hook.tcl` and rebuilds the released 1.1 views byte for byte, the
+RTL and bench changes of 1.1, 2.0 and 3.0 are patches in `eco/`, and the
+layouts of 2.0 and 3.0 run in folders of their own. 2.0's spare script gained
+a setting that 3.0 uses and 2.0 leaves at its released mix. The table below
+gives release 1.0's figures; those of 1.1, 2.0 and 3.0 follow it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -109,7 +131,7 @@ Release 2.0 against the same locked limits and the targets of its own:
 | Outline and pins | die, rows, pins and pin order of 1.0 | 0 changes to ports, pins, pin order and outline; the abstract's 250 pins equal 1.0's | sign-off run 17, frozen | closed |
 | Core clock, every mode at slow and fast | 136 MHz, hold at fast too | setup +0.641 ns at slow (shift +1.052 ns), hold +0.071 ns at fast, +0.252 ns at slow; 0.254 ns of setup gained and 7 ps of hold given up against 1.0 | sign-off run 17 | closed |
 | Clock insertion and skew | 3.0 ns and 0.6 ns | core_clk 1.773 ns and 0.293 ns, fabric_clk 0.471 ns and 0.013 ns | `make v2_0-backend-checks` | closed |
-| Hold buffers | 10% of cell area | 376 cells, 4,003 um2, 0.44% | `make v2_0-backend-checks` | closed |
+| Hold buffers | 10% of cell area | 444 cells, 4,576 um2, 0.50% of the final database (376 cells and 4,003 um2 stood here before, from a check run whose database was not kept) | `make v2_0-backend-checks` and `flow/report_area.tcl` on the rebuilt final database | closed |
 | Static IR, workload and MBIST | 1.6% at the workload, 2% during MBIST | 0.37% (4.46 mV) at 104.2 mW; 0.37% (4.45 mV) at 104.3 mW over the March run | sign-off run 17, `make v2_0-mbist` | closed |
 | Spare cells | about 1% of the cells, every cell within about 150 um | 792 cells in 88 clusters, 1.45%; farthest cell 146.7 um from a cluster's centre | `make v2_0-backend-checks` | reach closed; count over 1%, stated below |
 | Scan | 16 chains within 2%, placement-ordered, lockups at clock changes | 446 to 447 flops, 3 lockups; shift, reset, MBIST and scan write-then-read on the final netlist, with and without delays | `make v2_0-netsim v2_0-sdf-sim` | closed |
@@ -118,6 +140,24 @@ Release 2.0 against the same locked limits and the targets of its own:
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.32% and 98.92%; 30 of 30, 20 of 20 | sign-off run 17 | closed |
 | Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_2_0/` | sign-off run 17, rebuilt | closed |
 | DRC with the kit's extra rules | no marker | 0 markers from 862 rules, density not checked | sign-off DRC with its own configuration, run record Release 2.0 area recovery | closed |
+
+Release 3.0 against the same locked limits and the targets of its own:
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Power at the workload | 88.5 mW at most, 15% below 2.0's 104.2 mW | 85.58 mW; registers 25.57 mW (2.0: 37.38), clock tree 11.18 (16.50), gates 0.25, logic 14.17 (14.89), macros 33.92 (34.90) | sign-off run 21, goal on power | closed |
+| Utilization, outline and pins | 928,390 um2 of cells at most, 1.0's die, rows, pins and pin order | 888,461 um2, 53.03% of the rows; 0 changes to ports, pins, pin order and outline | sign-off run 21, goal and frozen | closed |
+| Core clock, every mode at slow and fast, gating checks included | 136 MHz, hold at fast too | setup +0.788 ns at slow (shift +0.865 ns), hold +0.079 ns at fast, +0.230 ns at slow; against 2.0, 0.147 ns of setup gained in func and 0.187 ns given up in shift, 8 ps of hold gained | sign-off run 21 | closed |
+| Clock insertion and skew at every register | 3.0 ns and 0.6 ns | core_clk 2.222 ns and 0.435 ns, fabric_clk 0.495 ns and 0.010 ns | `make v3_0-backend-checks`, sign-off run 21 clocks | closed |
+| Hold buffers | 10% of cell area, one count in every record | 930 `hold*` cells, 9,849 um2, 1.11%, by the own check and the area record alike | `make v3_0-backend-checks`, `flow/report_area.tcl` | closed |
+| Static IR | within its limits at 1.25 times the workload power and over MBIST | 0.31% (3.71 mV) at the workload; 0.31% (3.73 mV) at 83.9 mW over the March run | sign-off run 21, `make v3_0-mbist` | closed |
+| Spare cells | about 1%, every cell within 150 um, a buffer in every cluster | 510 cells in 85 clusters, 0.99%, each with a buffer; farthest cell 147.9 um | `make v3_0-backend-checks` | closed |
+| Scan and test | 16 chains within 2%, placement-ordered, lockups at clock changes; gates open in every shift | 446 to 447 flops, 3 lockups; shift, reset, MBIST and scan write-then-read on the final netlist, with and without delays | `make v3_0-netsim v3_0-sdf-sim` | closed |
+| Equivalence | full proof, fails with one gate's enable tied on | 4,346 compare points proved, none undecided; fails with the register file's access gate tied open, and on the RTL with 2.0's IDCODE | `make v3_0-equivalence v3_0-equivalence-gate-bad v3_0-equivalence-bad`, sign-off run 21 equiv | closed |
+| Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | median +0.000 ns, worst +0.000 ns: the flow extracts with OpenROAD from the final DEF | `make v3_0-correlate-extraction` | closed |
+| DRC with the kit's extra rules | no marker, with its own `--out` | see runs/release_3_0.rst | sign-off DRC with its own configuration | see the record |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.32% and 98.89%; 29 of 30, 19 of 20; the two survivors killed by the wrapper's unit test | sign-off run 21, `make v3_0-gating-test v3_0-gating-test-bad` | closed |
+| Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_3_0/` | sign-off run 21, rebuilt | closed |
 
 ## Using the repository
 
@@ -130,8 +170,8 @@ The test command is `make ci`. It runs the sign-off's lock, design, bench,
 coverage and mutation checks, the reference model's checks, the flow through
 global placement and scan stitching with the placed-design checks, the
 equivalence check of the stitched netlist with the RTL, the early sign-off
-on the placed DEF, and for releases 1.1 and 2.0 the patches, their register
-packages and their benches. CI calls it from `.ci/run`.
+on the placed DEF, and for releases 1.1, 2.0 and 3.0 the patches, their
+register packages and their benches. CI calls it from `.ci/run`.
 
 | Target | What it does |
 |---|---|
@@ -146,7 +186,7 @@ packages and their benches. CI calls it from `.ci/run`.
 | `make sdf-sim sdf-sim-bad` | scan shift, MBIST, reset and scan write-then-read of the final netlist with the delays of the slow and fast corners, and the failure of shift and MBIST on broken delays |
 | `make signoff-mbist` | power and IR drop over the MBIST run |
 | `make equivalence-final equivalence-final-bad` | the equivalence tool's full proof of the final netlist against the RTL, and its failure on two bad inputs |
-| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff` and `make v2_0-signoff` |
+| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff`, `make v2_0-signoff` and `make v3_0-signoff` |
 | `make v1_1-views` | release 1.1: patched sources, their synthesis, the ECO stage on the 1.0 final database, the final stage and the hand-off set in `build/v1_1/` |
 | `make v1_1-handoff` | copies a new 1.1 hand-off set into `handoff_1_1/` |
 | `make v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence v1_1-equivalence-bad` | the own checks, the netlist simulations with and without delays, and the equivalence proof on release 1.1 with its failure on a miswired spare |
@@ -157,6 +197,14 @@ packages and their benches. CI calls it from `.ci/run`.
 | `make v2_0-netsim v2_0-sdf-sim v2_0-mbist v2_0-equivalence v2_0-equivalence-bad v2_0-correlate-extraction` | the netlist simulations with and without delays, power and IR over the MBIST run, the equivalence proof with its failure against the 1.1 RTL, and the extraction check, on release 2.0 |
 | `make v2_0-signoff` | the 2.0 lines above but the extraction check, then the whole sign-off of 2.0 (`signoff/xpic_2_0.toml`) |
 | `make v2_0-pictures` | the two pictures of the 2.0 layout |
+| `make v3_0-views` | release 3.0: patched sources with the clock gates, their synthesis, every layout stage in `build/v3_0/`, the final stage with OpenROAD's extraction, and the hand-off set |
+| `make v3_0-handoff` | copies a new 3.0 hand-off set into `handoff_3_0/` |
+| `make v3_0-backend-checks v3_0-spares-bad` | the own checks on the 3.0 layout, and the spare check's failure on a broken layout |
+| `make v3_0-netsim v3_0-sdf-sim v3_0-mbist v3_0-equivalence v3_0-equivalence-gate-bad v3_0-equivalence-bad v3_0-correlate-extraction` | the netlist simulations with and without delays, power and IR over the MBIST run, the equivalence proof with its failures on a netlist with a gate tied open and on the RTL with 2.0's IDCODE, and the extraction check, on release 3.0 |
+| `make v3_0-power` | the flow's own power at the workload's activity on the 3.0 final layout, or on the stage that `V30_POWER_STAGE` names |
+| `make power-workload power-workload-bad` | the same on any database (`POWER_DATABASE`, `POWER_SOURCES`, `POWER_DIR`), and its check's failure on a wrong scope and a cut trace |
+| `make v3_0-signoff` | the 3.0 lines above but the extraction check and the flow's power, then the whole sign-off of 3.0 (`signoff/xpic_3_0.toml`) |
+| `make v3_0-pictures` | the two pictures of the 3.0 layout |
 | `make picture picture-units` | the two layout pictures, from the final DEF |
 | `make ci` | everything that CI runs |
 
@@ -186,7 +234,9 @@ The sign-off's rebuilt check holds every kept file, the checksums included,
 equal to the rebuild (11 of 11 in sign-off run 8). The integration notes say
 which constraint lines the chip team replaces.
 
-Release 1.1's views are in `handoff_1_1/`, in the same form, built by
+Release 3.0's views are in `handoff_3_0/`, built by `make v3_0-views` and
+held equal to the rebuild by the 3.0 sign-off's rebuilt check, with its own
+chains and spares. Release 1.1's views are in `handoff_1_1/`, in the same form, built by
 `make v1_1-views` and held equal to the rebuild by the 1.1 sign-off's
 rebuilt check. Its spare list leaves out the five spares that the ECO took,
 and its chain description states the inverted `chan_freeze` bits. Release
@@ -198,9 +248,11 @@ spares.
 
 The block delivers full scan and MBIST, and no pattern set. Release 1.1
 keeps the chains of 1.0, but the chain bits of its eight `chan_freeze` flops
-hold the complement of `freeze`, and release 2.0 has chains of its own, so
-each release needs a pattern set of its own, chosen by reading the IDCODE
-through the TAP first (version field 1, 2 or 3):
+hold the complement of `freeze`, and releases 2.0 and 3.0 have chains of
+their own, so each release needs a pattern set of its own, chosen by reading
+the IDCODE through the TAP first (version field 1, 2, 3 or 4). In 3.0 many
+flops sit behind clock gates, which are open in every shift and follow their
+enables in capture, so its pattern generator must model them:
 
 - 16 scan chains of 446 or 447 flops from `scan_in[15:0]` to
   `scan_out[15:0]`, with lockup latches at the three clock changes, entered
@@ -232,6 +284,7 @@ through the TAP first (version field 1, 2 or 3):
 - [doc/release.rst](doc/release.rst): release notes of Release 1.0
 - [doc/release_1_1.rst](doc/release_1_1.rst): release notes of Release 1.1
 - [doc/release_2_0.rst](doc/release_2_0.rst): release notes of Release 2.0
+- [doc/release_3_0.rst](doc/release_3_0.rst): release notes of Release 3.0
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   the tests that cover them
 - [runs/](runs/): the run table (runs/runs.rst) and a record of each run
@@ -244,8 +297,9 @@ RTL change needs a reason from a report, a review or a failing test. The
 passes through routing and sign-off called for no RTL change: their fixes
 were in the layout scripts, the constraints, the testbench and the
 specification. Release 1.1's two change requests change the RTL only through
-`eco/rtl_1_1.patch`, and release 2.0's IDCODE through `eco/rtl_2_0.patch`
-after it, which make applies to a copy.
+`eco/rtl_1_1.patch`, release 2.0's IDCODE through `eco/rtl_2_0.patch`
+after it, and release 3.0's clock gates, for the reasons of the power record,
+through `eco/rtl_3_0.patch`, which make applies to a copy.
 
 ## Open items
 
@@ -259,14 +313,35 @@ stay listed:
   cell within 146.7 um of a cluster's centre.
 - Release 2.0's spares take 1.45% of the cells, over the specification's
   about 1%, so that every cell lies within 150 um of a cluster, and its
-  clusters have no buffer: two inverters stand in for one.
+  clusters have no buffer: two inverters stand in for one. Release 3.0
+  closes both: 510 cells, 0.99%, a buffer in every cluster.
 - Release 2.0's own extraction misses the 0.05 ns aim against the
   sign-off's on one of the 200 worst endpoints (`u_wgt_bank_1.data_launch[58]`,
   -0.070 ns, the flow's figure the pessimistic one), on a 0.13 pF wire into
   the `weight_a` channel. The flow's extraction also missed the aim on an
   earlier 1.0 layout (worst -0.072 ns), so the ECO of every release times
   the round that finds timing met on the sign-off's extraction
-  (runs/extraction.rst).
+  (runs/extraction.rst). The cause was the layout tool's own extraction,
+  which gives 2.3% more capacitance on the median net than OpenROAD's with
+  the same rules. Release 3.0 extracts its final layout with OpenROAD and
+  matches the sign-off on every endpoint.
+- Release 3.0's power comes from the sign-off's power check, which computes
+  each macro's clock power from its enable, read and write pins' duties
+  taken one by one. A netlist run of 2.0's workload that counted the macros'
+  states together put their clock pins 6 mW higher, in both releases.
+- The flow's own power analysis (`make v3_0-power`) reads about 12 mW under
+  the sign-off on the same layout, because the layout tool weights the
+  flops' clock-pin tables otherwise (tools/README.rst). It serves to compare
+  layouts.
+- Two mutants survive the locked bench on release 3.0, which sees neither
+  power nor capture: a launch gate's test enable inverted and the BIST
+  launch gate without `test_mode`. The bench is locked, so the wrapper's
+  unit test (`make v3_0-gating-test`, in CI) kills them instead.
+- Nothing proves release 3.0 equal to 2.0 at the ports, because its launch
+  words and input-stage words differ in cycles in which nothing reads them.
+  The 3.0 netlist is proved equal to the 3.0 RTL, which passes the locked
+  bench. The enables of the weight unit's and the MBIST controller's gates
+  are not observed in capture, and the spare flops stay on the free clock.
 - Release 1.1 changes seven masks: Metal1, Via1, Metal2, Via2 and Metal3
   with its new wires, and Via3 and Metal4 by removals alone, because the
   old wires of six touched nets ran partly on Metal4. Holding Via3 and
@@ -299,8 +374,6 @@ stay listed:
   weights, so software freezes the channels first (integration notes, Warm
   restart); the MBIST power run was not repeated on 1.1, and it ran on 2.0,
   whose function is 1.1's.
-- The 1.1 ECO script routes with a command of the layout tool's own, outside
-  `tools/`, which the 2.0 scripts do not use.
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
