@@ -390,8 +390,8 @@ requirements, the run record Power of release 2.0 and the plan.
        check, held as a goal on ``power_mw`` in the 3.0 configuration, with
        the figures by class against 2.0's in the release notes. The goal is
        the specification's, so a miss fails the sign-off.
-     - Sign-off run 21, power and goals: 85.58 mW (86.24 mW in the first
-       routed trial, run record Release 3.0 power recovery).
+     - Sign-off run 21, power and goals: 85.58 mW (86.24 mW in trial 3,
+       the first routed one, run record Release 3.0 power recovery).
    * - R7-2
      - high
      - A falling-edge gate's enable has half a cycle less the gate's clock
@@ -402,7 +402,7 @@ requirements, the run record Power of release 2.0 and the plan.
        every mode at both corners.
      - Sign-off run 21, timing and slack, the clock-gating checks in every
        scene: setup +0.788 ns at slow (shift +0.865 ns), hold +0.079 ns at
-       fast. The first trial's BIST gate missed by 0.12 ns (run record
+       fast. Trial 2's BIST gate missed by 0.12 ns (run record
        Release 3.0 power recovery).
    * - R7-3
      - medium

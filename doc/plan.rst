@@ -1313,8 +1313,8 @@ Why gates in the RTL
   clear comes from the reset synchronizer through the scan bypass
   (``test_mode`` selects the port), and synthesis keeps the multiplexer of
   any enable behind such a clear: a trial with inference on release 2.0's
-  RTL turned 234 bits into gates, against 2,296 with the bypass taken out. The RTL therefore
-  gains gates behind the clock-gate wrapper ``xpic_clock_gate``
+  RTL turned 234 bits into gates, against 2,296 with the bypass taken out.
+  The RTL therefore gains gates behind the clock-gate wrapper ``xpic_clock_gate``
   (``sg13g2_slgcp_1``), each for a group of registers that load together.
   Where a group loads under one condition, its registers lose their load
   multiplexers, since the gate does the holding. Where a group's registers
@@ -1351,17 +1351,18 @@ Gates
      * - BIST launch words of each two-port bank
        - 8
        - 10
-       - the falling-edge copy of the BIST run flag (``bist_enable_launch``)
+       - the falling-edge copy of the BIST run flag (``bist_enable_launch``),
+         or ``test_mode``
        - falling
      * - Read word, launch words and BIST launch words of each weight bank
        - 12
        - 64, 74, 9
-       - read in flight, enable, BIST run flag copy
+       - read in flight, enable, BIST run flag copy or ``test_mode``
        - rising, falling, falling
      * - Read word, launch words and BIST launch words of each overlap bank
        - 6
        - 48, 56, 9
-       - read in flight, enable, BIST run flag copy
+       - read in flight, enable, BIST run flag copy or ``test_mode``
        - rising, falling, falling
      * - Input stage: sample words, four queue entries, three loader
          stages, the load words
@@ -1386,17 +1387,24 @@ Gates
   unit's and the MBIST controller's gates the block has 76. By the record's
   clock energy of 36 fJ a cycle, the gates should save about 11 mW at the
   registers' clock pins and 2 mW in the tree below them: read words 2.3 mW,
-  launch words 3.9 mW, input stage 2.9 mW, output stage 1.2 mW, register
-  file 0.7 mW, and the gates' own clock pins cost 0.7 mW back. The
-  transforms, whose banks are busy in 99% of the cycles, get no gate, and
-  the weight unit keeps its single gate.
+  launch words 3.9 mW, input stage 2.9 mW, output stage 0.9 mW, register
+  file 0.7 mW, and the gates' own clock pins cost 0.7 mW back. That alone
+  would leave about 91.9 mW, so the goal rests on the tree below the gates
+  and is judged on the routed layout. Sign-off run 21 measured 18.6 mW less
+  than 2.0: 11.8 mW at the registers, 5.3 mW in the tree, 1.0 mW in the
+  macros, whose pins now hold still while idle, and 0.7 mW in the logic,
+  with 0.25 mW for the gates. The transforms, whose banks are busy in 99% of
+  the cycles, get no gate, and the weight unit keeps its single gate.
 
   The BIST launch gates take the falling-edge copy of the run flag, not the
   flag itself. The copy is each wrapper's ``bist_enable_launch``, a 2.0
   register on the free clock with a clear, so the path from the controller
   to it is 2.0's, and the path from the copy to the gate stays inside the
   wrapper. The flag itself runs from the MBIST controller to all 14 banks and
-  missed the gate's half cycle by 0.12 ns at slow in the first trial. The
+  missed the gate's half cycle by 0.12 ns at slow in trial 2 of the run
+  record. In capture the copy is held low, so these gates also open while
+  ``test_mode`` is high, or a chain that ends on a BIST word would leave its
+  scan output untimed, as sign-off run 20 found. The
   controller raises the flag two cycles before its first access and drops it
   a cycle after its last, so the words still load at every falling edge on
   which an access is launched. The MBIST runs of the testbench and of the
@@ -1406,8 +1414,9 @@ Clock tree
   A gate's own tree is built first. The gate then hangs on the trunk, not on
   a branch's leaves, so that the trunk's build balances the gate's tree with
   the branches: at the leaves, the gated registers came 0.75 ns after the
-  rest in the first trial. Each falling-edge gate gets an inverter of its own
-  beside it on the trunk. The placer puts each gate among its registers.
+  rest in trial 1 of the run record. Each falling-edge gate gets an
+  inverter of its own beside it on the trunk. The placer puts each gate
+  among its registers.
   The inversion of a falling-edge gate's clock is in the RTL (the wrapper's
   ``clk_inverted``), so the netlist and the RTL agree on every gate's
   polarity, and the equivalence proof of the final netlist covers the

@@ -216,8 +216,8 @@ Open items and known weaknesses
   workload that counted the macros' states together put their clock pins at
   38.8 mW against 32.8 mW, so the macros may draw about 6 mW more in both
   releases than the figures say.
-* The flow's own power analysis (``make v3_0-power``) gives 78.4 mW for an
-  earlier 3.0 layout and 92.2 mW for 2.0, about 12 mW under the sign-off,
+* The flow's own power analysis (``make v3_0-power``) gives 77.6 mW for the
+  3.0 layout and 92.2 mW for 2.0, 8 to 12 mW under the sign-off,
   because the layout tool weights the flops' clock-pin tables otherwise. It
   serves to compare layouts.
 * The locked bench sees neither power nor capture, so two mutants survive

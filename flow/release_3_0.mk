@@ -46,7 +46,8 @@ $(V30_ROOT)/build:
 
 # Layout stages: a stage's script, its input stage and the script's own inputs. Power grid, scan swap,
 # stitching, ECO and final stage are release 1.0's scripts, floorplan, placement, detailed placement and
-# routing release 2.0's. The clock tree stage is 2.0's with a tree behind every clock gate.
+# routing release 2.0's. The clock tree stage is a copy of 2.0's that keeps every clock gate on the trunk, with
+# an inverter of its own for each falling-edge gate, and builds the gates' trees first.
 define v3_0_stage
 $(STAMPS)/v3_0_$(1): $(2) $(3) $(V30_STAGE_TCL) $(SDC) FORCE
 	$$(stamp)

@@ -73,7 +73,7 @@ The flow's own power
 ``make v3_0-power`` runs the workload on a layout's netlist in the
 simulator with a SAIF trace and reports the layout tool's power with the
 trace (``flow/power.tcl``). The layout tool weights the flops' clock-pin
-tables otherwise than the sign-off, so its totals lie about 12 mW under the
+tables otherwise than the sign-off, so its totals lie 8 to 12 mW under the
 sign-off's, and it serves to compare layouts with each other.
 
 .. list-table::
@@ -109,9 +109,16 @@ sign-off's, and it serves to compare layouts with each other.
      - 11.38
      - 17.96
      - 33.91
+   * - 3.0 final of sign-off run 21
+     - OpenROAD's extraction
+     - 77.61
+     - 11.40
+     - 18.22
+     - 33.92
 
-Both the placed and the routed comparisons give 13.8 mW less for 3.0, 14%
-and 15%.
+The placed comparison gives 13.8 mW less for trial 4 (14%), and the routed
+ones 13.8 mW for trial 4 and 14.6 mW for the final layout (15% and 16%),
+against 18.6 mW by the sign-off.
 
 Sign-off run 21
 ---------------

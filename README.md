@@ -329,8 +329,8 @@ stay listed:
   each macro's clock power from its enable, read and write pins' duties
   taken one by one. A netlist run of 2.0's workload that counted the macros'
   states together put their clock pins 6 mW higher, in both releases.
-- The flow's own power analysis (`make v3_0-power`) reads about 12 mW under
-  the sign-off on the same layout, because the layout tool weights the
+- The flow's own power analysis (`make v3_0-power`) reads 8 to 12 mW under
+  the sign-off on the same layout (77.6 mW for 3.0, 92.2 mW for 2.0), because the layout tool weights the
   flops' clock-pin tables otherwise (tools/README.rst). It serves to compare
   layouts.
 - Two mutants survive the locked bench on release 3.0, which sees neither
