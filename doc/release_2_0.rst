@@ -105,7 +105,9 @@ Figures
      - 37.2 ps
      - sign-off run 17, limit 150 ps
    * - Hold buffers
-     - 376 cells, 4,003 um2, 0.44%
+     - 444 cells, 4,576 um2, 0.50% of the final database, by the own check
+       and the area record alike (these notes first gave 376 cells and
+       4,003 um2, from a check run whose database was not kept)
      - 454 cells, 4,728 um2, 0.49%
      - ``make v2_0-backend-checks``
    * - Power and static IR drop at the workload
