@@ -277,3 +277,21 @@ record Release 3.0 power recovery).
      - 0
      - 0
      - 888,461
+   * - release 3.0 run 22, ``make signoff`` from empty, four releases
+     - fa42892
+     - 1.0, 1.1, 2.0 and 3.0 sign-off, SIGNOFF PASS for each
+     - +0.788 (3.0)
+     - 0
+     - +0.079 (3.0)
+     - 0
+     - 0
+     - 888,461 (3.0)
+   * - release 3.0 run 23, ``--release``
+     - fa42892
+     - release bars of 3.0, SIGNOFF PASS
+     - +0.788
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 888,461

@@ -155,7 +155,7 @@ Release 3.0 against the same locked limits and the targets of its own:
 | Scan and test | 16 chains within 2%, placement-ordered, lockups at clock changes; gates open in every shift | 446 to 447 flops, 3 lockups; shift, reset, MBIST and scan write-then-read on the final netlist, with and without delays | `make v3_0-netsim v3_0-sdf-sim` | closed |
 | Equivalence | full proof, fails with one gate's enable tied on | 4,346 compare points proved, none undecided; fails with the register file's access gate tied open, and on the RTL with 2.0's IDCODE | `make v3_0-equivalence v3_0-equivalence-gate-bad v3_0-equivalence-bad`, sign-off run 21 equiv | closed |
 | Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | median +0.000 ns, worst +0.000 ns: the flow extracts with OpenROAD from the final DEF | `make v3_0-correlate-extraction` | closed |
-| DRC with the kit's extra rules | no marker, with its own `--out` | see runs/release_3_0.rst | sign-off DRC with its own configuration | see the record |
+| DRC with the kit's extra rules | no marker, with its own `--out` | 0 markers, density not checked | sign-off DRC with its own configuration, runs/release_3_0.rst | closed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.32% and 98.89%; 29 of 30, 19 of 20; the two survivors killed by the wrapper's unit test | sign-off run 21, `make v3_0-gating-test v3_0-gating-test-bad` | closed |
 | Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_3_0/` | sign-off run 21, rebuilt | closed |
 
