@@ -18,8 +18,11 @@ NETSIM_MODELS := tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v tb/models/RM_IHPSG1
 # Four states from X, without the cells' specify blocks. The testbench's clock gate model
 # comes after the kit's, so Poppy takes it and warns that the cell is declared twice.
 # Arguments: bench top, netlist, plusargs and options
+# A speed grade's core period, where one is given as NETSIM_CORE_PERIOD, reaches the benches as CORE_PERIOD_NS.
+NETSIM_CORE_PERIOD ?=
+NETSIM_PERIOD_DEFINE = $(if $(NETSIM_CORE_PERIOD),-D CORE_PERIOD_NS=$(NETSIM_CORE_PERIOD))
 NETSIM_RUN = poppy sim tb/xpic_macro_pkg.sv tests/netsim/netsim_tap.sv tests/netsim/$(1).sv $(2) \
-    $(NETSIM_CELLS) $(NETSIM_MODELS) -nospecify --timescale 1ns/1ps --threads 4 --top $(1) $(3)
+    $(NETSIM_CELLS) $(NETSIM_MODELS) -nospecify --timescale 1ns/1ps --threads 4 --top $(1) $(NETSIM_PERIOD_DEFINE) $(3)
 
 # Run a simulation, keep its log and time it
 # Arguments: name, bench top, netlist, plusargs and options, log

@@ -28,7 +28,7 @@ sdf: $(SDFSIM_DIR)/xpic_slow.sdf $(SDFSIM_DIR)/xpic_fast.sdf
 # that a check at an asynchronous capture leaves the run's data alone.
 # Arguments: bench top, netlist, SDF file, min or max, report, plusargs and options
 SDFSIM_RUN = poppy sim tb/xpic_macro_pkg.sv tests/netsim/netsim_tap.sv tests/netsim/$(1).sv $(2) \
-    $(NETSIM_CELLS) $(NETSIM_MODELS) --timescale 1ns/1ps --threads 4 --top $(1) -D TIMED_NETLIST \
+    $(NETSIM_CELLS) $(NETSIM_MODELS) --timescale 1ns/1ps --threads 4 --top $(1) -D TIMED_NETLIST $(NETSIM_PERIOD_DEFINE) \
     -sdf $(4):$(1).dut=$(3) -sdf_port_wires -tchk_report $(5) $(6)
 
 # Flops that capture asynchronous data by design outside shift: each synchronizer's first stage, and
