@@ -1,7 +1,12 @@
 // MBIST netlist bench
 `timescale 1ns/1ps
 module mbist_tb;
+  // The core clock's period: 7.353 ns (136 MHz), or the period of a speed grade given as CORE_PERIOD_NS
+`ifdef CORE_PERIOD_NS
+  localparam realtime CORE_PERIOD = `CORE_PERIOD_NS;
+`else
   localparam realtime CORE_PERIOD = 7.353;
+`endif
   localparam realtime FABRIC_PERIOD = 20.0;
   localparam realtime TCK_PERIOD = 50.0;
   localparam int MACROS = 14;
@@ -199,6 +204,8 @@ module mbist_tb;
                        macro_names[m], address, port, expected_address[m]));
     end
   endtask
+
+  initial $display("mbist_tb: core_clk period %0.3f ns", CORE_PERIOD);
 
   initial begin : main
     logic [STATUS_LENGTH-1:0] status;

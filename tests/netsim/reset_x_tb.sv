@@ -1,7 +1,12 @@
 // Reset X netlist bench
 `timescale 1ns/1ps
 module reset_x_tb;
+  // The core clock's period: 7.353 ns (136 MHz), or the period of a speed grade given as CORE_PERIOD_NS
+`ifdef CORE_PERIOD_NS
+  localparam realtime CORE_PERIOD = `CORE_PERIOD_NS;
+`else
   localparam realtime CORE_PERIOD = 7.353;
+`endif
   localparam realtime FABRIC_PERIOD = 20.0;
   localparam realtime TCK_PERIOD = 50.0;
   localparam int RESET_CYCLES = 16;
@@ -149,6 +154,8 @@ module reset_x_tb;
     data = ahb_hrdata;
     error = ahb_hresp;
   endtask
+
+  initial $display("reset_x_tb: core_clk period %0.3f ns", CORE_PERIOD);
 
   initial begin : main
     logic [255:0] shifted;
