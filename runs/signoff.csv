@@ -67,3 +67,20 @@ xpic_3_0,setup_slack_ns,0.787736
 xpic_3_0,synth_cells,40480
 xpic_3_0,timed_endpoints,65152
 xpic_3_0,wire_length_um,4.60443e+06
+xpic_4_0,bench_block_cycles,906
+xpic_4_0,bench_latency_cycles,2942
+xpic_4_0,bench_mbist_end_ns,98765
+xpic_4_0,bench_mbist_start_ns,66797
+xpic_4_0,cell_area_um2,917386
+xpic_4_0,core_area_um2,4.09805e+06
+xpic_4_0,die_area_um2,4.36454e+06
+xpic_4_0,excepted_endpoints,1830
+xpic_4_0,exceptions,27
+xpic_4_0,hold_slack_ns,0.086129
+xpic_4_0,max_delays_ns,26.25
+xpic_4_0,period_ns,6.25
+xpic_4_0,power_mw,102.622
+xpic_4_0,setup_slack_ns,0.169956
+xpic_4_0,synth_cells,41100
+xpic_4_0,timed_endpoints,65150
+xpic_4_0,wire_length_um,4.61896e+06
