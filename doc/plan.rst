@@ -1491,3 +1491,153 @@ Operand isolation
   Gating the arithmetic's inputs is not taken. The logic draws 14.9 mW, most
   of it in the transforms' multipliers, and the transforms are busy in 99%
   of the workload's cycles.
+
+Release 4.0
+-----------
+
+Release 4.0 is the 160 MHz speed grade: release 3.0's function and clock
+gates at a core period of 6.25 ns (128 times a 1.25 MS/s channel rate, so
+10 MS/s a polarization), on a new layout in release 1.0's outline, as a
+drop-in part with 1.0's die, rows, macro places, pins and pin order. Its
+IDCODE reads ``32'h5000_0001`` (version field 5). No other value at the
+ports or in the register map changes. The 136 MHz releases stay as released.
+
+Sources and flow
+  The RTL of 4.0 is the RTL of 3.0 with ``eco/rtl_4_0.patch``, which changes
+  only the IDCODE: the timing record below found no path whose fix needs the
+  RTL. The bench is 3.0's with ``eco/bench_4_0.patch``, which changes only
+  the register package. The constraints are their own files in
+  ``constraints/v4_0`` (core_clk at 6.25 ns with 0.1875 ns of setup
+  uncertainty, and every bound of one core period at 6.25 ns); release 1.0's
+  electrical, port, shift and scan-enable constraints serve unchanged, since
+  their figures are in nanoseconds or at the shift period. Synthesis and the
+  layout stages run in a work folder under ``build/v4_0`` whose constraints
+  are 4.0's, with the scripts of 3.0 for every stage. The clock tree stage
+  runs 3.0's script and then moves the SRAMs' clock pins (below); that step
+  is ``flow/v4_0/cts.tcl``, which sources 3.0's script rather than copying
+  it.
+
+The timing record at 6.25 ns
+  The run record Timing of release 4.0 holds two runs at the slow corner in
+  every mode: release 3.0's final layout timed with 4.0's constraints, and
+  3.0's RTL synthesized, placed and repaired for 6.25 ns with its scan flops,
+  gates, derates and uncertainty. Shift closes in both (+0.815 ns and
+  +1.036 ns). In the three at-speed modes:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Class
+       - 3.0 layout at 6.25 ns
+       - 4.0 placed, ideal clocks
+     * - SRAM DOUT into its read register
+       - 83 endpoints, worst -0.210 ns
+       - 17 endpoints, worst -0.356 ns
+     * - Weight unit's update
+       - 10 endpoints, worst -0.174 ns
+       - met, +0.063 ns
+     * - Transforms' butterflies
+       - met, +0.071 ns
+       - 23 endpoints, worst -0.237 ns
+     * - Clock gate enables (falling-edge gates worst)
+       - met, +0.269 ns
+       - met, +0.407 ns
+     * - Half cycle into falling-edge launch registers
+       - met, +0.430 ns
+       - met, +0.049 ns
+     * - Bus side and crossings
+       - met, +0.092 ns
+       - met, +0.273 ns
+     * - Stream inputs, outputs
+       - met, +0.785 ns, +1.194 ns
+       - met, +0.390 ns, +0.481 ns
+
+Floor of the read path
+  The kit's slow views give 5.31 ns from an SRAM's clock to DOUT at a
+  0.06 ns clock slew and 10 fF (5.20 ns for the 256x64 part), 5.58 ns with
+  the 5% late derate. With the scan flop's setup of 0.32 to 0.35 ns and the
+  uncertainty of 0.1875 ns, 6.09 ns of the 6.25 ns are spent before any
+  wire, buffer or clock skew. In 3.0's tree an SRAM hangs on the leaves of
+  its channel's branch, while its read registers sit behind the read gate's
+  tree on the trunk, so the SRAM is clocked 0.20 to 0.29 ns after them, and
+  that alone takes the path below zero.
+
+Fix of the read path: the SRAM clock tap
+  After 3.0's tree is built and repaired, each SRAM's clock pins leave their
+  branch and move to a buffer of their own (``clock_sram_*``, a
+  ``sg13g2_buf_8`` beside the branch's head) on the trunk net that feeds the
+  head. The SRAM then skips the head and the branch's two or three levels
+  and is clocked about 0.3 ns earlier, ahead of its read registers. The
+  buffers and inverters of the branches that drove only SRAM pins are taken
+  out, and setup and hold are repaired again. The cost falls on the paths
+  into the SRAM, which are half-cycle paths from its falling-edge launch
+  words with at least 1.27 ns of slack on release 3.0's layout at 6.25 ns
+  (the record's class of launch words into SRAM inputs), and on the clock's
+  spread: an SRAM becomes the earliest sink, and the skew over registers and
+  SRAM pins must stay within 0.6 ns. Hold into the read registers loses the
+  same 0.3 ns, against the fast view's 1.89 ns from clock to DOUT. Expected
+  gain: about 0.3 ns on every read path.
+
+Other classes
+  - Weight unit's update and the butterflies: the paths are single-cycle
+    multiplies and adds of 5.1 to 5.9 ns of cells. 3.0's netlist was
+    synthesized and sized for 7.353 ns; synthesis and repair for 6.25 ns
+    size them up, and the tree's repair gains a further 0.3 to 0.7 ns over
+    the placed figure with ideal clocks. No pipeline stage is added, so the
+    transforms' schedule and their read-to-write latency stay those of 3.0,
+    no butterfly reads a point earlier than before, and the bench's
+    bit-exact comparison with the reference model covers the schedule as it
+    did for 3.0.
+  - Falling-edge gates: an enable has the half cycle, 3.125 ns, less the
+    gate's clock lead of about 0.75 ns (the gate hangs on the trunk), its
+    setup of 0.23 to 0.30 ns and the uncertainty, so 1.89 to 1.96 ns for its
+    register and logic. Synthesis and placement time the gates with ideal
+    clocks and see the half cycle without the lead, so at placement the
+    worst enable took 2.23 ns and would miss by about 0.34 ns once the tree
+    is in. The tree stage's repair, which times the real lead, closes them:
+    on the final layout the worst enable takes 1.39 ns and keeps +0.616 ns.
+    No RTL change; the reliance on that repair is listed as a weakness.
+  - Half-cycle paths into the falling-edge launch words: 3.125 ns for one
+    register and a multiplexer; met in both runs, no change.
+  - Bus side and crossings: the register file's core-side paths met by
+    +0.092 ns on 3.0's layout and by +0.273 ns placed. The crossings to and
+    from core_clk are bounded at one core period, 6.25 ns, and keep at least
+    3.1 ns in 3.0's layout (the record's two crossing classes). A
+    synchronizer's first stage now has about 1.1 ns less to resolve in; no
+    MTBF figure is computed, since the kit gives no metastability data, and
+    that stays open. No change.
+  - Stream ports: the budgets stay 2.9 ns in and 3.3 ns out, counted from
+    the mean clock arrival, so an input has 6.25 - 2.9 ns for its first
+    register and an output 6.25 - 3.3 ns from its register; both met with
+    at least 0.39 ns. The integration notes give the budgets at 160 MHz.
+  - MBIST at speed runs at 160 MHz through the same read and launch paths,
+    timed in the MBIST mode at both corners, and the timed netlist
+    simulation runs it at 6.25 ns.
+
+Latency and throughput
+  No stage is added, so the cycle counts are 3.0's: 906 core cycles a block
+  in the workload and 2,942 cycles from a block's last input to its first
+  output, within the bounds of 1,024 and 4,096. At 160 MHz the channel
+  rate's 1,024 cycles a block take 6.4 us, so a polarization carries
+  10 MS/s, eight channels at 1.25 MS/s. The bench runs at the design's core
+  period, which the 4.0 design description sets to 6.25 ns, so the
+  workload's power and the MBIST run's are at 160 MHz.
+
+Power at 160 MHz
+  Energy a cycle stays about 3.0's, so 3.0's 85.58 mW scales to 100.7 mW at
+  160 MHz. The fixes add the 14 SRAM tap buffers, about 0.2 mW at 160 MHz,
+  less the 15 branch cells taken out, and the larger cells that synthesis
+  and repair choose for 6.25 ns, about 1 to 2 mW of logic. The expected
+  figure is 101 to 103 mW against the goal of 105.7 mW, 3.0's energy a cycle
+  plus 5%, held by the sign-off as a goal on ``power_mw``.
+
+Targets
+  The 4.0 sign-off configuration includes the locked limits of the speed
+  grade and no other, holds the workload power at 105.7 mW at most and the
+  cell area at 928,390 um2 at most, with the frozen outline, pins and pin
+  order of 1.0. Every other target of 3.0 holds at 6.25 ns: clock insertion
+  at most 3.0 ns and skew at most 0.6 ns over every register and SRAM clock
+  pin, hold buffers at most 10% of cell area, IR within its limits at 1.25
+  times the workload power and over an MBIST run at 160 MHz, spares about
+  1% with every cell within 150 um of a cluster, and the scan, MBIST and
+  equivalence checks of 3.0 on the 4.0 netlist.
