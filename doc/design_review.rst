@@ -17,6 +17,9 @@ requirements, the run record Cell area of release 1.0 and the plan.
 Findings R7-1 to R7-19 come from a review of the release 3.0 clock-gating
 plan (specification, Release 3.0) by a reviewer who had only the
 requirements, the run record Power of release 2.0 and the plan.
+Findings R8-1 to R8-8 come from a review of the release 4.0 speed-grade plan
+(specification, Release 4.0) by a reviewer who had only the requirements,
+the run record Timing of release 4.0 and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -553,3 +556,84 @@ requirements, the run record Power of release 2.0 and the plan.
      - As the release procedure asks: ``rtl/`` stays as released, and each
        release's RTL is the base with its patches.
      - The clean-clone ``make signoff`` of all four releases.
+   * - R8-1
+     - medium
+     - The plan gave a falling-edge gate's enable about 1.96 ns and said the
+       enables need 1.25 to 1.77 ns, but the placed 4.0 netlist had an enable
+       of 2.23 ns with a 0.30 ns setup. Timed with ideal clocks it showed
+       +0.407 ns; with the gate's real lead of 0.75 ns it would miss by about
+       0.34 ns. The half-cycle launch words (+0.049 ns placed) lose the same
+       way.
+     - The plan states the budget with the measured lead and that the tree
+       stage's repair, which times the real lead, closes these paths.
+       Giving the gates an expected latency before the tree was not done;
+       the reliance on the repair is listed as a weakness.
+     - Timing record of the final layout: worst gate enable 1.39 ns, +0.616
+       ns; half-cycle launch words +0.597 ns; sign-off run 24 setup at slow.
+   * - R8-2
+     - medium
+     - The tap moves each SRAM's clock about 0.35 ns earlier, which every
+       path into the SRAM loses, but the record had no class for those paths
+       and the plan quoted a 1.27 ns figure that the record did not show.
+       The endpoints that failed between the tap and its repair were not
+       named.
+     - The record gains the class of launch words into SRAM inputs and
+       reports it on every layout: +1.269 ns on 3.0's layout, +1.058 ns on
+       4.0's final layout. The tap stage fails unless every SRAM leaves its
+       branch.
+     - ``make v4_0-timing-record``; sign-off run 24 slack in all four modes
+       at three corners.
+   * - R8-3
+     - medium
+     - Hold at fast, skew and the hold buffers rested on single figures
+       from the routed trial, with no mode or corner named, and the skew
+       margin was 62 ps.
+     - The release notes give hold per mode and corner from the sign-off,
+       the clock check on the final layout and the hold-buffer share.
+     - Sign-off run 24: hold +0.086 ns at fast in every mode; ``make
+       v4_0-backend-checks``: skew 0.535 ns, insertion 2.293 ns, hold
+       buffers 798 cells, 0.94%.
+   * - R8-4
+     - high
+     - If the bench ran at 3.0's 7.353 ns, the timed MBIST run, the workload
+       and the power would all be at 136 MHz, and the power goal would pass
+       near 85.6 mW untested.
+     - The 4.0 design description sets core_clk to 6.25 ns, which the
+       sign-off passes to every bench run, and the netlist benches take the
+       period as a define. The sign-off's power check compares the
+       workload's period with the mode's.
+     - Sign-off run 24 power (period/core_clk: 6.25 ns), 102.62 mW; the
+       timed MBIST logs print a 6.250 ns period.
+   * - R8-5
+     - low
+     - IR at 1.25 times the goal power draws 23.5% more current than 3.0 on
+       the same grid; the plan gave no figure.
+     - The sign-off's IR figures are given: 3.0's 0.31% scales to about
+       0.39% at 1.25 times, well inside 2%.
+     - Sign-off run 24 ir: 0.366% on VSS at the workload; ``make
+       v4_0-mbist``: 0.359% at 98.89 mW over the March run.
+   * - R8-6
+     - low
+     - The plan's crossing figure (+0.092 ns) was a core-clock path inside
+       the register file, no crossing slack was recorded, and the
+       synchronizers' resolution time falls by 1.1 ns with no MTBF figure.
+     - The record gains two crossing classes (into and out of core_clk),
+       with at least 2.78 ns on the final layout. No MTBF is computed, since
+       the kit gives no metastability data; it stays open.
+     - ``make v4_0-timing-record``; sign-off run 24 crossings and
+       constrained.
+   * - R8-7
+     - low
+     - "1.25 MS/s in each of 128 channels" would be 160 MS/s.
+     - A polarization carries 10 MS/s, eight channels at 1.25 MS/s.
+     - Specification, Release 4.0, Latency and throughput.
+   * - R8-8
+     - medium
+     - Sign-off timing had run on 3.0's layout only, the extraction
+       agreement predated the taps' clock wires, and area and power of the
+       routed trial were estimates.
+     - The whole sign-off ran on the 4.0 final layout, and the extraction
+       check on it.
+     - Sign-off run 24 (SIGNOFF PASS, 917,390 um2, 102.62 mW); ``make
+       v4_0-correlate-extraction``: worst +0.000 ns on the 200 worst
+       endpoints.

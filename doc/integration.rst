@@ -57,7 +57,9 @@ allows 2% of static drop at 1.25 times the workload power, so the block keeps
 1.6% at the workload power. The sign-off reads 0.41% (4.90 mV) at 116.8 mW
 of the workload and 0.41% (4.87 mV) at 115.3 mW over an MBIST run (sign-off
 run 8 and its MBIST power run), so most of the budget is left to
-your own grid, whose drop adds to the block's.
+your own grid, whose drop adds to the block's. Release 4.0 at 160 MHz draws
+102.62 mW at the workload and reads 0.366% (4.39 mV) there and 0.359% at
+98.89 mW over an MBIST run (sign-off run 24 and its MBIST power run).
 
 Clocks and resets
 -----------------
@@ -81,6 +83,14 @@ Clocks and resets
      - 20 MHz
      - the TAP clock, on the chip's TAP chain
 
+Release 4.0 is the speed grade: ``core_clk`` runs at up to 160 MHz
+(6.25 ns), with 0.1875 ns of setup uncertainty in the block's constraints,
+and its insertion and skew are 2.293 ns and 0.535 ns at the slow corner
+(sign-off run 24). Each SRAM is clocked from a tap of its own about 0.3 ns
+ahead of its read registers, and an SRAM pin is the earliest sink.
+``fabric_clk`` and ``tap_tck`` keep their rates. Its constraints bound
+every crossing and reset path to one core period, 6.25 ns.
+
 The three clocks are asynchronous to each other. ``core_rst_n`` and
 ``tap_trst_n`` may be asserted at any time. Hold ``tap_tms`` high while
 ``tap_trst_n`` rises, as IEEE 1149.1 recommends. ``tap_tck`` may then run or
@@ -96,7 +106,7 @@ Warm restart
 From release 1.1 on, every channel reads ``CHAN_CFG.freeze = 1`` after a
 core reset, so no channel adapts until you release it. In release 1.0 the
 channels adapt from zero weights at once (``freeze = 0``). To restart a beam
-pair with the weights that your software saved, in 1.1, 2.0 and 3.0:
+pair with the weights that your software saved, in 1.1, 2.0, 3.0 and 4.0:
 
 #. Release ``core_rst_n`` and ``fabric_rst_n``, and wait for
    ``STATUS.ready``. The weight macros are cleared by then, so every weight
@@ -125,7 +135,7 @@ An MBIST run clears the weight macros and leaves ``CHAN_CFG`` as it is. Before
 you start a run from the bus, write ``freeze = 1`` to every channel, and after
 it restore the weights and write ``freeze = 0`` again. After a run started
 from the TAP, do the same or reset the core. Read the IDCODE through the TAP
-(version field 31:28: 1 for release 1.0, 2 for 1.1, 3 for 2.0 and 4 for 3.0) to tell
+(version field 31:28: 1 for release 1.0, 2 for 1.1, 3 for 2.0, 4 for 3.0 and 5 for 4.0) to tell
 which reset value applies.
 
 Port budgets
@@ -151,6 +161,9 @@ Port budgets
      - 40% of the clock period
 
 Delays count from the mean arrival of the clock at the block's registers.
+The budgets are the same nanoseconds in release 4.0, so at 6.25 ns an input
+leaves 3.35 ns to the block and an output 2.95 ns; the block meets them with
++0.816 ns and +1.253 ns at slow.
 Every port is driven by or drives an ``sg13g2_buf_4`` with 20 fF of load in
 the block's constraints.
 
@@ -182,7 +195,7 @@ that a pattern can write and read every macro.
        (4.6 ns in the routed layout), ahead of the clock pulse at 10 ns.
    * - Capture
      - ``scan_enable`` low and the resets held high. ``core_clk`` may pulse at
-       136 MHz. The macros are read and written through their functional
+       136 MHz, and at 160 MHz in release 4.0. The macros are read and written through their functional
        ports, so a pattern can write a word in one capture and read it in a
        later one.
    * - MBIST
@@ -196,17 +209,19 @@ that a pattern can write and read every macro.
        which lie on no chain, and a test of the TAP's own state and
        instruction registers beyond the TAP instructions.
 
-Each of the four releases needs its own pattern set. In release 1.1 the
+Each of the five releases needs its own pattern set. In release 1.1 the
 chain bits of the eight ``chan_freeze`` flops hold the complement of
 ``freeze``, and the changed cones capture other values, so patterns made for
 1.0 fail on a good 1.1 die. Release 2.0 is a new layout on all layers that
 recovers cell area, with the outline, pins and pin order of 1.0, and release
-3.0 is another that adds clock gates in the same outline. In 3.0 a scan flop
+3.0 is another that adds clock gates in the same outline, and release 4.0
+another at 160 MHz with 3.0's gates. In 3.0 and 4.0 a scan flop
 behind a closed gate keeps its value in capture, so the pattern generator must
 model the gates (the chain description's set-up says which). Read the IDCODE
 through the TAP first, and apply the set made from that release's netlist and
 chain description (``handoff/`` for 1.0, ``handoff_1_1/`` for 1.1,
-``handoff_2_0/`` for 2.0 and ``handoff_3_0/`` for 3.0).
+``handoff_2_0/`` for 2.0, ``handoff_3_0/`` for 3.0 and ``handoff_4_0/`` for
+4.0).
 
 The chain description begins with the set-up that a pattern generator needs:
 the TAP sequence that enters ``SCAN_MODE``, the states of ``scan_enable``, the

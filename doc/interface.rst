@@ -23,7 +23,7 @@ Ports
      - 1
      - 
      - south
-     - core clock, 136 MHz
+     - core clock, 136 MHz (160 MHz in release 4.0)
    * - ``core_rst_n``
      - in
      - 1
@@ -337,8 +337,8 @@ driven in Shift-IR and Shift-DR only (otherwise 0).
    * - 0001
      - ``IDCODE`` (after reset)
      - 32 bits, parameter ``IDCODE``: 0x10000001 in release 1.0,
-       0x20000001 in release 1.1, 0x30000001 in release 2.0 and 0x40000001
-       in release 3.0 (version field 31:28)
+       0x20000001 in release 1.1, 0x30000001 in release 2.0, 0x40000001
+       in release 3.0 and 0x50000001 in release 4.0 (version field 31:28)
    * - 1000
      - ``SCAN_MODE``
      - bypass (1 bit); ``test_mode`` is 1 while this instruction is current

@@ -11,7 +11,9 @@ of it. Run 6 wrote the one before. Sign-off run 11, on release 1.1, wrote
 the rows of ``xpic_1_1`` (run record Release 1.1 ECO), and sign-off run 17,
 on release 2.0, the rows of ``xpic_2_0`` (run record Release 2.0 area
 recovery), and sign-off run 21, on release 3.0, the rows of ``xpic_3_0`` (run
-record Release 3.0 power recovery).
+record Release 3.0 power recovery), and sign-off run 24, on release 4.0, the
+rows of ``xpic_4_0`` (run record Timing of release 4.0). Release 4.0's rows
+are at 6.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +297,48 @@ record Release 3.0 power recovery).
      - 0
      - 0
      - 888,461
+   * - 4.0 timing record, release 3.0's final layout at 6.25 ns (run record Timing of release 4.0)
+     - 25e4098
+     - 3.0's routed layout, flow's extraction; 93 failing endpoints, 83 of them SRAM reads
+     - -0.210
+     - -7.562
+     - not read
+     - 0
+     - 0
+     - 888,461
+   * - 4.0 timing record, 3.0's RTL placed for 6.25 ns
+     - 25e4098
+     - detailed placement, ideal clocks; 17 SRAM reads and 23 butterflies failing
+     - -0.356
+     - -6.363
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 4.0 trial 1, 3.0's stage scripts (``V40_CTS=flow/v3_0/cts.tcl``)
+     - 25e4098
+     - routed; 72 SRAM reads failing
+     - -0.184
+     - -2.043
+     - +0.055
+     - 0
+     - 0
+     - not read
+   * - 4.0 trial 2, SRAM clock taps (the committed flow)
+     - 25e4098
+     - routed, ECO met in round 1
+     - +0.165
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - not read
+   * - release 4.0 sign-off run 24 (``--record``)
+     - 25e4098
+     - whole sign-off, SIGNOFF PASS; 102.62 mW at 160 MHz
+     - +0.170
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 917,390

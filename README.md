@@ -6,27 +6,45 @@ It takes 64-sample bursts of H and V samples for eight channels, forms
 128-point overlap-save frames, transforms them, applies a 2x2 canceller per
 bin whose cross weights adapt every block, transforms back and streams the
 valid half of each frame to the routing switch. The block is flat, in the IHP
-SG13G2 PDK at 136 MHz, with 14 SRAM macros, full scan, MBIST on every macro
-and an IEEE 1149.1 TAP.
+SG13G2 PDK at 136 MHz, and at 160 MHz in its speed grade, release 4.0, with
+14 SRAM macros, full scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Routed layout of release 3.0](doc/xpic_layout_3_0.png)
+![Routed layout of release 4.0](doc/xpic_layout_4_0.png)
 
-The picture shows the routed layout of release 3.0 from sign-off run 21
-([runs/power_recovery_3_0.rst](runs/power_recovery_3_0.rst)): the forward
+The picture shows the routed layout of release 4.0 from sign-off run 24
+([runs/timing_4_0.rst](runs/timing_4_0.rst)): the forward
 banks and the overlap buffer in the west column, the inverse and weight banks
 in the east column, each pair's wrappers in the channel between its two
 macros, and the logic in the central region.
-[doc/xpic_units_3_0.png](doc/xpic_units_3_0.png) shows the same layout's
+[doc/xpic_units_4_0.png](doc/xpic_units_4_0.png) shows the same layout's
 placed cells coloured by unit, the spare cells included. The pictures of
-release 2.0 (sign-off run 17) are [doc/xpic_layout_2_0.png](doc/xpic_layout_2_0.png)
+release 3.0 (sign-off run 21) are [doc/xpic_layout_3_0.png](doc/xpic_layout_3_0.png)
+and [doc/xpic_units_3_0.png](doc/xpic_units_3_0.png), those of release 2.0 (sign-off run 17) are [doc/xpic_layout_2_0.png](doc/xpic_layout_2_0.png)
 and [doc/xpic_units_2_0.png](doc/xpic_units_2_0.png), and
 [doc/xpic_layout.png](doc/xpic_layout.png) and
 [doc/xpic_units.png](doc/xpic_units.png) show release 1.0's layout of
 sign-off run 8, which release 1.1 keeps.
 
-**Status: Release 3.0 (the commit that adds its release notes, whose build
-inputs are those of fa42892), Release 2.0 (commit 91f87e9), Release 1.1
-(commit 997b3c6) and Release 1.0 (commit debbc64).** All four are signed off.
+**Status: Release 4.0 (figures at commit 6d9943c, layout inputs those of
+25e4098), Release 3.0 (commit 26aeb5a, build inputs those of fa42892),
+Release 2.0 (commit 91f87e9), Release 1.1 (commit 997b3c6) and Release 1.0
+(commit debbc64).** All five are signed off.
+
+Release 4.0 is the 160 MHz speed grade: release 3.0's function and clock
+gates at 6.25 ns, IDCODE `0x50000001`, on a new layout on all layers in
+release 1.0's outline, judged against the locked limits of the speed grade.
+Its figures come from sign-off run 24 on the layout that the scripts of
+commit 25e4098 build: SIGNOFF PASS, 31 checks passed, the frozen outline and
+the goals on power (102.62 mW, at most 105.7) and cell area included. Setup
+is +0.170 ns at slow, on an SRAM read, and hold +0.086 ns at fast. The only
+class of path that failed at 6.25 ns on 3.0's layout and stayed failing
+after synthesis and repair for 6.25 ns was the SRAM read, which the SRAM
+clock taps of `flow/v4_0/cts.tcl` close; the RTL changes only in its
+IDCODE. The release notes ([doc/release_4_0.rst](doc/release_4_0.rst)) give
+the paths fixed by class, the slack and power against 3.0 and what stays
+open, the run record [runs/timing_4_0.rst](runs/timing_4_0.rst) the
+figures behind them, and [runs/release_4_0.rst](runs/release_4_0.rst) the
+clean-clone rebuild of all five releases and the release run of 4.0.
 
 Release 3.0 has release 2.0's function with clock gates in front of the
 registers that idle through most of the workload, reads IDCODE
@@ -36,7 +54,8 @@ where the specification asks for at most 88.5 mW. Its figures come from
 sign-off run 21 on the layout that the scripts of commit 5f6e14e build:
 SIGNOFF PASS, 31 checks passed, the frozen outline and the goals on power
 and cell area included. The later commits d9be06b and fa42892 add the
-wrapper's unit test and change no input of the layout. The release notes
+wrapper's unit test and change no input of the layout, and 26aeb5a records
+the release runs. The release notes
 ([doc/release_3_0.rst](doc/release_3_0.rst)) give what changed, where the
 power went and what stays open, and the run records
 [runs/power.rst](runs/power.rst) and
@@ -83,8 +102,11 @@ is a script on it, whose layout tool's own layer rule now sits behind
 `tools/eco_hook.tcl` and rebuilds the released 1.1 views byte for byte, the
 RTL and bench changes of 1.1, 2.0 and 3.0 are patches in `eco/`, and the
 layouts of 2.0 and 3.0 run in folders of their own. 2.0's spare script gained
-a setting that 3.0 uses and 2.0 leaves at its released mix. The table below
-gives release 1.0's figures; those of 1.1, 2.0 and 3.0 follow it.
+a setting that 3.0 uses and 2.0 leaves at its released mix. Release 4.0's
+constraints are files of their own in `constraints/v4_0`, and its stages run
+in a folder of their own with 3.0's scripts; the netlist benches take its
+period as a define and keep 7.353 ns for the earlier releases. The table
+below gives release 1.0's figures; those of 1.1, 2.0, 3.0 and 4.0 follow it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -159,6 +181,26 @@ Release 3.0 against the same locked limits and the targets of its own:
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.32% and 98.89%; 29 of 30, 19 of 20; the two survivors killed by the wrapper's unit test | sign-off run 21, `make v3_0-gating-test v3_0-gating-test-bad` | closed |
 | Hand-off views equal to a rebuild | every kept view | 11 of 11 in `handoff_3_0/` | sign-off run 21, rebuilt | closed |
 
+Release 4.0 against the locked limits of the 160 MHz speed grade and the
+targets of its own:
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Core clock, every mode at slow and fast, gating checks included | 160 MHz (6.25 ns), 0.1875 ns of setup uncertainty, hold at fast too | setup +0.170 ns at slow in func, capture and mbist (SRAM read), +0.787 ns in shift; hold +0.086 ns at fast, +0.271 ns at slow; against 3.0 at 136 MHz, 0.618 ns of setup given up and 7 ps of hold gained | sign-off run 24 | closed |
+| Worst path by class | every class met, in the release notes | SRAM reads +0.168 ns, butterflies +0.569, weight unit +0.595, half cycle into launch words +0.597, gate enables +0.616, SRAM inputs +1.058, bus side +1.056, crossings +2.777, stream inputs +0.816, outputs +1.253 | `make v4_0-timing-record` on the final layout | closed |
+| Power at the workload, at 160 MHz | 105.7 mW at most (3.0's energy a cycle plus 5%) | 102.62 mW; logic +2.34 mW and the rest -0.40 mW against 3.0 scaled to 100.68 mW | sign-off run 24, goal on power | closed |
+| Utilization, outline and pins | 928,390 um2 of cells at most, 1.0's die, rows, pins and pin order | 917,390 um2, 53.73% of the rows; 0 changes to ports, pins, pin order and outline | sign-off run 24, goal and frozen | closed |
+| Clock insertion and skew at every register and SRAM pin | 3.0 ns and 0.6 ns | core_clk 2.293 ns and 0.535 ns, fabric_clk 0.512 ns and 0.022 ns | `make v4_0-backend-checks`, sign-off run 24 clocks | closed |
+| Hold buffers | 10% of cell area | 798 cells, 8,649 um2, 0.94% | `make v4_0-backend-checks` | closed |
+| Static IR | within its limits at 1.25 times the workload power and over MBIST at 160 MHz | 0.366% (4.39 mV) at the workload; 0.359% (4.30 mV) at 98.89 mW over the March run | sign-off run 24, `make v4_0-mbist` | closed |
+| Spare cells | about 1%, every cell within 150 um, a buffer in every cluster | 522 cells in 87 clusters, 0.96%; farthest cell 146.3 um | `make v4_0-backend-checks v4_0-spares-bad` | closed |
+| Scan and test | 16 chains within 2%, placement-ordered, lockups at clock changes, gates open in shift; shift, reset, MBIST at 160 MHz and scan write-then-read on the final netlist with and without delays; MBIST under 40,000 cycles | 446 to 447 flops, 3 lockups; every run passes, MBIST at 6.25 ns with enables high for 5,123 cycles | `make v4_0-netsim v4_0-sdf-sim` | closed |
+| Equivalence | full proof, fails on a bad input | 4,346 compare points proved; fails with the access gate tied open and on the RTL with 3.0's IDCODE | `make v4_0-equivalence v4_0-equivalence-gate-bad v4_0-equivalence-bad`, sign-off run 24 equiv | closed |
+| Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v4_0-correlate-extraction` | closed |
+| DRC with the kit's extra rules | no marker, with its own `--out` | see runs/release_4_0.rst | sign-off DRC with its own configuration | see runs/release_4_0.rst |
+| Coverage and mutants | 90%; 85% and 70% | 99.05% and 98.33%; 29 of 30, 19 of 20, the two survivors killed by the wrapper's unit test | sign-off run 24, `make v4_0-gating-test v4_0-gating-test-bad` | closed |
+| Hand-off views equal to a rebuild | every kept view, SDCs and Liberty at 6.25 ns | 11 of 11 in `handoff_4_0/` | sign-off run 24, rebuilt | closed |
+
 ## Using the repository
 
 You need the installed tools that the project runs: the sign-off command
@@ -170,8 +212,8 @@ The test command is `make ci`. It runs the sign-off's lock, design, bench,
 coverage and mutation checks, the reference model's checks, the flow through
 global placement and scan stitching with the placed-design checks, the
 equivalence check of the stitched netlist with the RTL, the early sign-off
-on the placed DEF, and for releases 1.1, 2.0 and 3.0 the patches, their
-register packages and their benches. CI calls it from `.ci/run`.
+on the placed DEF, and for releases 1.1, 2.0, 3.0 and 4.0 the patches, their
+register packages and their benches, 4.0's at 6.25 ns. CI calls it from `.ci/run`.
 
 | Target | What it does |
 |---|---|
@@ -186,7 +228,7 @@ register packages and their benches. CI calls it from `.ci/run`.
 | `make sdf-sim sdf-sim-bad` | scan shift, MBIST, reset and scan write-then-read of the final netlist with the delays of the slow and fast corners, and the failure of shift and MBIST on broken delays |
 | `make signoff-mbist` | power and IR drop over the MBIST run |
 | `make equivalence-final equivalence-final-bad` | the equivalence tool's full proof of the final netlist against the RTL, and its failure on two bad inputs |
-| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff`, `make v2_0-signoff` and `make v3_0-signoff` |
+| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff`, `make v2_0-signoff`, `make v3_0-signoff` and `make v4_0-signoff` |
 | `make v1_1-views` | release 1.1: patched sources, their synthesis, the ECO stage on the 1.0 final database, the final stage and the hand-off set in `build/v1_1/` |
 | `make v1_1-handoff` | copies a new 1.1 hand-off set into `handoff_1_1/` |
 | `make v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence v1_1-equivalence-bad` | the own checks, the netlist simulations with and without delays, and the equivalence proof on release 1.1 with its failure on a miswired spare |
@@ -205,6 +247,12 @@ register packages and their benches. CI calls it from `.ci/run`.
 | `make power-workload power-workload-bad` | the same on any database (`POWER_DATABASE`, `POWER_SOURCES`, `POWER_DIR`), and its check's failure on a wrong scope and a cut trace |
 | `make v3_0-signoff` | the 3.0 lines above but the extraction check and the flow's power, then the whole sign-off of 3.0 (`signoff/xpic_3_0.toml`) |
 | `make v3_0-pictures` | the two pictures of the 3.0 layout |
+| `make v4_0-views` | release 4.0: patched sources, their synthesis and every layout stage at 6.25 ns in `build/v4_0/`, the SRAM clock taps in the tree stage, the final stage and the hand-off set |
+| `make v4_0-handoff` | copies a new 4.0 hand-off set into `handoff_4_0/` |
+| `make v4_0-timing-record` | the timing record at 6.25 ns by class of path: release 3.0's final layout and a 4.0 stage (`V40_RECORD_STAGE`, `V40_RECORD_TREE`, `V40_RECORD_SPEF`) |
+| `make v4_0-backend-checks v4_0-spares-bad v4_0-netsim v4_0-sdf-sim v4_0-mbist v4_0-equivalence v4_0-equivalence-gate-bad v4_0-equivalence-bad v4_0-correlate-extraction v4_0-power` | the 3.0 lines above on release 4.0, the simulations and the power at 6.25 ns, and the bad RTL with 3.0's IDCODE |
+| `make v4_0-signoff` | the 4.0 lines above but the record, the extraction check and the flow's power, then the whole sign-off of 4.0 (`signoff/xpic_4_0.toml`) |
+| `make v4_0-pictures` | the two pictures of the 4.0 layout |
 | `make picture picture-units` | the two layout pictures, from the final DEF |
 | `make ci` | everything that CI runs |
 
@@ -250,9 +298,9 @@ The block delivers full scan and MBIST, and no pattern set. Release 1.1
 keeps the chains of 1.0, but the chain bits of its eight `chan_freeze` flops
 hold the complement of `freeze`, and releases 2.0 and 3.0 have chains of
 their own, so each release needs a pattern set of its own, chosen by reading
-the IDCODE through the TAP first (version field 1, 2, 3 or 4). In 3.0 many
-flops sit behind clock gates, which are open in every shift and follow their
-enables in capture, so its pattern generator must model them:
+the IDCODE through the TAP first (version field 1, 2, 3, 4 or 5). In 3.0 and
+4.0 many flops sit behind clock gates, which are open in every shift and
+follow their enables in capture, so their pattern generator must model them:
 
 - 16 scan chains of 446 or 447 flops from `scan_in[15:0]` to
   `scan_out[15:0]`, with lockup latches at the three clock changes, entered
@@ -261,7 +309,8 @@ enables in capture, so its pattern generator must model them:
   write-then-read simulations of the final netlist pass, also with the
   delays of both corners.
 - Capture mode: `scan_enable` low, resets held, `core_clk` at up to
-  136 MHz, the macros written and read through their functional ports.
+  136 MHz (160 MHz for release 4.0), the macros written and read through
+  their functional ports.
   Every mode, capture included, closes at slow and fast in sign-off run 8.
 - MBIST: March C- on all 14 macros with a fail flag and the first failing
   address and port of each, from the TAP or the bus; it passes on the final
@@ -285,6 +334,7 @@ enables in capture, so its pattern generator must model them:
 - [doc/release_1_1.rst](doc/release_1_1.rst): release notes of Release 1.1
 - [doc/release_2_0.rst](doc/release_2_0.rst): release notes of Release 2.0
 - [doc/release_3_0.rst](doc/release_3_0.rst): release notes of Release 3.0
+- [doc/release_4_0.rst](doc/release_4_0.rst): release notes of Release 4.0
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   the tests that cover them
 - [runs/](runs/): the run table (runs/runs.rst) and a record of each run
@@ -299,7 +349,9 @@ were in the layout scripts, the constraints, the testbench and the
 specification. Release 1.1's two change requests change the RTL only through
 `eco/rtl_1_1.patch`, release 2.0's IDCODE through `eco/rtl_2_0.patch`
 after it, and release 3.0's clock gates, for the reasons of the power record,
-through `eco/rtl_3_0.patch`, which make applies to a copy.
+through `eco/rtl_3_0.patch`, which make applies to a copy. Release 4.0's
+timing record found no path whose fix needs the RTL, so `eco/rtl_4_0.patch`
+changes only the IDCODE and the core period of the design description.
 
 ## Open items
 
@@ -377,6 +429,12 @@ stay listed:
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
+- Release 4.0's gate enables and butterflies close only after the tree
+  stage's repair, since synthesis and placement time them with ideal
+  clocks; an SRAM is the earliest clock sink, with the skew at 0.535 ns of
+  0.6 ns; the synchronizers' first stages have about 1.1 ns less to resolve
+  in than at 136 MHz, and no MTBF figure is computed, since the kit gives
+  no metastability data.
 - The block is flat, so there is no hierarchy to time flat.
 - After a scan shift the functional state is undefined until both resets,
   and the stream outputs can toggle during shift, as the interface
