@@ -342,3 +342,21 @@ are at 6.25 ns.
      - 0
      - 0
      - 917,390
+   * - release 4.0 run 25, ``make signoff`` from empty, five releases
+     - 50e20b0
+     - 1.0, 1.1, 2.0, 3.0 and 4.0 sign-off, SIGNOFF PASS for each, 8,329 s
+     - +0.170 (4.0)
+     - 0
+     - +0.086 (4.0)
+     - 0
+     - 0
+     - 917,390 (4.0)
+   * - release 4.0 run 26, ``--release``
+     - 50e20b0
+     - release bars of 4.0, SIGNOFF PASS
+     - +0.170
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 917,390

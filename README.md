@@ -197,7 +197,7 @@ targets of its own:
 | Scan and test | 16 chains within 2%, placement-ordered, lockups at clock changes, gates open in shift; shift, reset, MBIST at 160 MHz and scan write-then-read on the final netlist with and without delays; MBIST under 40,000 cycles | 446 to 447 flops, 3 lockups; every run passes, MBIST at 6.25 ns with enables high for 5,123 cycles | `make v4_0-netsim v4_0-sdf-sim` | closed |
 | Equivalence | full proof, fails on a bad input | 4,346 compare points proved; fails with the access gate tied open and on the RTL with 3.0's IDCODE | `make v4_0-equivalence v4_0-equivalence-gate-bad v4_0-equivalence-bad`, sign-off run 24 equiv | closed |
 | Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v4_0-correlate-extraction` | closed |
-| DRC with the kit's extra rules | no marker, with its own `--out` | see runs/release_4_0.rst | sign-off DRC with its own configuration | see runs/release_4_0.rst |
+| DRC with the kit's extra rules | no marker, with its own `--out` | 0 markers from 862 rules, density not checked | sign-off DRC with its own configuration, runs/release_4_0.rst | closed |
 | Coverage and mutants | 90%; 85% and 70% | 99.05% and 98.33%; 29 of 30, 19 of 20, the two survivors killed by the wrapper's unit test | sign-off run 24, `make v4_0-gating-test v4_0-gating-test-bad` | closed |
 | Hand-off views equal to a rebuild | every kept view, SDCs and Liberty at 6.25 ns | 11 of 11 in `handoff_4_0/` | sign-off run 24, rebuilt | closed |
 
@@ -258,13 +258,13 @@ register packages and their benches, 4.0's at 6.25 ns. CI calls it from `.ci/run
 
 A stage is redone only when the content of its inputs changes. Build
 products go to `build/`, which is never committed. The runs repeat exactly
-at the fixed eight threads. From an empty build folder, `make signoff`
-rebuilt the 1.0 release commit in 26 minutes at eight threads and ended with
-SIGNOFF PASS (runs/release.rst). At commit 2377d7f, whose build inputs are
-those of release 1.1, `make signoff` from an empty build folder rebuilt and
-signed off both releases in 44 minutes (SIGNOFF PASS for each), and at
-997b3c6 in 43.5 minutes (runs/release_1_1.rst). At 91f87e9 it rebuilt and
-signed off all three releases in 74 minutes (runs/release_2_0.rst).
+at the fixed eight threads. A full `make signoff` now rebuilds and signs off
+all five releases: in the latest clean-clone run (run 25, commit 50e20b0,
+runs/release_4_0.rst) it took 8,329 s (139 minutes) at eight threads, with
+1,632 s for 1.0 (its synthesis and layout included), 1,129 s for 1.1,
+1,672 s for 2.0, 1,946 s for 3.0 and 1,950 s for 4.0, while another
+four-thread run shared the machine for most of it. Earlier clean-clone runs
+of fewer releases are in the release run records of 1.0 to 3.0.
 
 ## Hand-off set
 
