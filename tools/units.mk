@@ -1,7 +1,7 @@
 # Unit test of the clock gates in the two-port SRAM wrapper of releases 3.0 and 4.0, in Poppy. Release
 # 4.0's wrapper is release 3.0's; each release's test runs on its own patched copy.
 
-.PHONY: v3_0-gating-test v3_0-gating-test-bad v4_0-gating-test v4_0-gating-test-bad
+.PHONY: v3_0-gating-test v3_0-gating-test-bad v4_0-gating-test v4_0-gating-test-bad v5_0-gating-test v5_0-gating-test-bad
 # Arguments: wrapper file, release's sources
 GATING_RUN = poppy sim tb/xpic_macro_pkg.sv tests/units/gating_tb.sv $(1) $(2)/rtl/xpic_clock_gate.sv \
     tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v --top gating_tb --timescale 1ns/1ps
@@ -36,3 +36,4 @@ $(1)-gating-test-bad: $(1)-sources
 endef
 $(eval $(call gating_rules,v3_0))
 $(eval $(call gating_rules,v4_0))
+$(eval $(call gating_rules,v5_0))
