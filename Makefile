@@ -10,7 +10,7 @@ FLOW_SDC := constraints/func.sdc constraints/electrical.sdc constraints/ports.sd
 STAMPS := build/stamps
 MODES := func shift capture mbist
 
-.PHONY: all synth floorplan pdn scan place stitch dplace timing picture picture-units early check check-bad-case equivalence ci-flow ci ci-function ci-model ci-early ci-release-1-1 ci-release-2-0 ci-release-3-0 ci-release-4-0 FORCE
+.PHONY: all synth floorplan pdn scan place stitch dplace timing picture picture-units early check check-bad-case equivalence ci-flow ci ci-function ci-model ci-early ci-release-1-1 ci-release-2-0 ci-release-3-0 ci-release-4-0 ci-release-5-0 FORCE
 
 all: dplace
 
@@ -25,6 +25,7 @@ include flow/release_1_1.mk
 include flow/release_2_0.mk
 include flow/release_3_0.mk
 include flow/release_4_0.mk
+include flow/release_5_0.mk
 
 synth: build/synth/xpic.v
 floorplan: build/floorplan/xpic.odb
@@ -41,7 +42,7 @@ ci-flow: check check-bad-case equivalence early
 # Everything that CI runs: the sign-off's function checks with coverage, the model's own
 # checks, the flow through placement, and the early sign-off on its DEF
 SIGNOFF_JOBS := 8
-ci: ci-function ci-model ci-flow ci-early ci-release-1-1 ci-release-2-0 ci-release-3-0 ci-release-4-0
+ci: ci-function ci-model ci-flow ci-early ci-release-1-1 ci-release-2-0 ci-release-3-0 ci-release-4-0 ci-release-5-0
 
 ci-function:
 	signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
@@ -73,6 +74,12 @@ ci-release-3-0: v3_0-sources v3_0-gating-test v3_0-gating-test-bad
 ci-release-4-0: v4_0-sources v4_0-gating-test v4_0-gating-test-bad
 	python3 model/registers.py --revision 4.0 --package build/v4_0/src/tb/xpic_regmap_pkg.sv
 	signoff run signoff/xpic_4_0.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_4_0
+
+# Release 5.0: the patches apply, the register package matches the map of 5.0, the wrapper's clock gates
+# pass their unit test and fail it when broken, and the patched bench passes on the patched RTL at 6.25 ns
+ci-release-5-0: v5_0-sources v5_0-gating-test v5_0-gating-test-bad
+	python3 model/registers.py --revision 5.0 --package build/v5_0/src/tb/xpic_regmap_pkg.sv
+	signoff run signoff/xpic_5_0.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_5_0
 
 ci-early: early
 	signoff run signoff/xpic.toml --early build/early/xpic.def -j $(SIGNOFF_JOBS) --out build/signoff/early

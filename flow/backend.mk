@@ -171,3 +171,4 @@ signoff: views backend-checks backend-bad-cases final-netsim sdf-sim sdf-sim-bad
 	$(MAKE) v2_0-signoff
 	$(MAKE) v3_0-signoff
 	$(MAKE) v4_0-signoff
+	$(MAKE) v5_0-signoff
