@@ -76,8 +76,9 @@ $(V50)/$(1)/xpic.odb: $(STAMPS)/$(V50_TAG)_$(1) | $(V50_ROOT)/build
 	$$(call timed,v5_0-$(1),$$(call V50_LAYOUT,$(firstword $(3)),build/$(1)/$(1).log,$(V50_SETTINGS_$(1))),$(V50)/$(1)/$(1).log)
 endef
 # Release 5.0's own floorplan, grid and tree, and its placement, detailed placement and spare sites, which
-# take turned channels, and its stitching, which keeps each chain to a stretch of the core. The scan swap is
-# release 1.0's script, routing release 2.0's, the spare mix release 3.0's.
+# take turned channels, its stitching, which keeps each chain to a stretch of the core, and its routing,
+# which lets antenna repair reach the port nets. The scan swap is release 1.0's script, the spare mix
+# release 3.0's.
 V50_SETTINGS_floorplan := ARRANGEMENT=$(V50_ARRANGEMENT)
 V50_SETTINGS_pdn := ARRANGEMENT=$(V50_ARRANGEMENT)
 V50_SETTINGS_dplace := SPARE_MIX=flow/v3_0/spare_mix.tcl
@@ -89,7 +90,7 @@ $(eval $(call v5_0_stage,place,$(V50)/scan/xpic.odb,flow/v5_0/place.tcl))
 $(eval $(call v5_0_stage,stitch,$(V50)/place/xpic.odb,flow/v5_0/stitch.tcl))
 $(eval $(call v5_0_stage,dplace,$(V50)/stitch/xpic.odb,flow/v5_0/dplace.tcl flow/v5_0/spares.tcl flow/v3_0/spare_mix.tcl flow/v5_0/repeaters.tcl))
 $(eval $(call v5_0_stage,cts,$(V50)/dplace/xpic.odb,flow/v5_0/cts.tcl flow/v5_0/tree.tcl))
-$(eval $(call v5_0_stage,route,$(V50)/cts/xpic.odb,flow/v2_0/route.tcl))
+$(eval $(call v5_0_stage,route,$(V50)/cts/xpic.odb,flow/v5_0/route.tcl))
 
 # Global route of the placed layout, for the floorplan record: overflow, congestion and wire length
 .PHONY: v5_0-probe
@@ -268,7 +269,7 @@ v5_0-bad-rtl: $(V50)/design.json
 v5_0-equivalence-bad: $(V50)/final/xpic.odb $(V50)/synth/xpic.v v5_0-bad-rtl
 	$(call equivalence_final_inputs,$(V50)/final/xpic.odb,$(sort $(wildcard $(V50_BAD_RTL)/*.sv)),$(V50)/synth/stages,$(V50_BAD_DIR),$@)
 	$(call equivalence_final_run,$(V50_BAD_DIR),$@)
-	$(call equivalence_final_must_fail,$(V50_BAD_DIR),$@,u_tap.data_shift[28])
+	$(call equivalence_final_must_fail,$(V50_BAD_DIR),$@,u_tap.data_shift[12] u_tap.data_shift[28] u_tap.data_shift[29])
 
 # Power and IR drop over the MBIST run
 v5_0-mbist: $(V50_VIEWS)
