@@ -10,7 +10,7 @@ V50_SDC := $(sort $(wildcard constraints/v5_0/*.sdc)) $(V40_SDC)
 # The macro arrangement of the floorplan (staggered or turned) and the SRAM clock pins' lead on the
 # registers, in ns, which the expected latency before the tree and the tree stage's target both take
 V50_ARRANGEMENT ?= turned
-V50_SRAM_LEAD ?= 0.2
+V50_SRAM_LEAD ?= 0.25
 
 # Synthesis and the layout stages run in a work folder whose build/ is release 5.0's. Its constraints/
 # holds release 4.0's under the names of release 1.0's, as 4.0's work folder does, and its functional,
@@ -212,13 +212,15 @@ v5_0-handoff: $(V50_HANDOFF_BUILT)
 
 # Netlist simulations: without delays, and with the delays of the slow and fast corners, with core_clk at
 # 6.25 ns. As in 3.0, the weight banks' launch words are rising-edge flops behind falling-edge gates, which
-# the bad hold case names.
+# the bad hold case names. The bad lockup case slows the first lockup latch of the chain description,
+# since 5.0's chains have their own.
 .PHONY: v5_0-netsim v5_0-sdf-sim v5_0-backend-checks v5_0-equivalence v5_0-equivalence-bad v5_0-mbist v5_0-signoff
 v5_0-netsim: $(V50)/final/xpic.v $(V50)/final/xpic_chains.txt
 	$(MAKE) netsim netsim-bad NETSIM_NETLIST=$(V50)/final/xpic.v NETSIM_CHAINS=$(V50)/final/xpic_chains.txt \
 	    NETSIM_DIR=$(V50)/netsim_final NETSIM_CORE_PERIOD=6.25
 v5_0-sdf-sim: $(V50_VIEWS)
-	$(MAKE) sdf-sim sdf-sim-bad SDFSIM_BUILD=$(V50) NETSIM_CORE_PERIOD=6.25 'SDFSIM_HOLD_FLOP=u_wgt_bank_1.data_launch[52]$$$$_DFF_P_'
+	$(MAKE) sdf-sim sdf-sim-bad SDFSIM_BUILD=$(V50) NETSIM_CORE_PERIOD=6.25 'SDFSIM_HOLD_FLOP=u_wgt_bank_1.data_launch[52]$$$$_DFF_P_' \
+	    SDFSIM_LOCKUP=$$(awk '/^ +lockup /{print $$2; exit}' $(V50)/final/xpic_chains.txt)
 
 # Own checks of the final layout: clock insertion and skew, hold-buffer share, utilization from 53% to 54%,
 # scan enable arrival, the reach of the spare cells, and the outline and pin edges against release 4.0's

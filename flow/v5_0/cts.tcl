@@ -3,7 +3,8 @@
 #
 # The SRAMs' read paths start with the kit's 5.6 ns from clock to DOUT at slow, so each SRAM is clocked
 # SRAM_LEAD ns ahead of the registers' median latency. For every SRAM the tap goes on the net of its
-# present clock path, leaf to root, whose arrival plus the tap's own delay lies nearest that target.
+# present clock path, leaf to root, whose arrival plus the tap's own delay, with or without a buffer stage
+# ahead of it, lies nearest that target.
 # Repair of setup and hold follows, and the layout is written again.
 
 source flow/v5_0/tree.tcl
@@ -11,7 +12,11 @@ source flow/v5_0/tree.tcl
 set block [ord::get_db_block]
 set known_cells [present_cells]
 set sram_lead $::env(SRAM_LEAD)
-set tap_delay 0.12
+
+# Delays of a tap, an sg13g2_buf_8 driving an SRAM's clock pins, and of an sg13g2_buf_4 stage that may go
+# ahead of it, measured on the tree of release 5.0
+set tap_delay 0.19
+set stage_delay 0.10
 
 # Measure a pin's latency from the rising source edge, or the falling one behind an inverter
 proc latency {pin} {
@@ -86,25 +91,37 @@ foreach instance [lsort -command {apply {{a b} {string compare [$a getName] [$b 
         if {$inversions % 2} continue
         set arrival [latency [get_pins [$driver getName]]]
         if {$arrival eq ""} continue
-        set error [expr {abs($arrival + $tap_delay - $target)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net $driver $arrival]
+        foreach stages {0 1} {
+            set error [expr {abs($arrival + $tap_delay + $stages * $stage_delay - $target)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $net $driver $arrival $stages]
+            }
         }
     }
-    lassign $best error feed driver arrival
+    lassign $best error feed driver arrival stages
     set name clock_sram_[incr taps]
+    lassign [[$driver getInst] getLocation] x y
+    set input [$feed getName]
+    if {$stages} {
+        make_instance ${name}_stage sg13g2_buf_4
+        make_net ${name}_stage_out
+        connect_pin ${name}_stage_out ${name}_stage/X
+        connect_pin $input ${name}_stage/A
+        place_inst -name ${name}_stage -location [list [microns $x] [microns $y]]
+        set input ${name}_stage_out
+    }
     make_instance $name sg13g2_buf_8
     make_net ${name}_out
     connect_pin ${name}_out $name/X
-    connect_pin [$feed getName] $name/A
+    connect_pin $input $name/A
     foreach term $pins {
         set pin "[$instance getName]/[[$term getMTerm] getName]"
         disconnect_pin [[$term getNet] getName] $pin
         connect_pin ${name}_out $pin
     }
-    lassign [[$driver getInst] getLocation] x y
     place_inst -name $name -location [list [microns $x] [microns $y]]
-    puts [format "SRAM %s: tap %s on %s, driver's arrival %.3f ns" [$instance getName] $name [$feed getName] $arrival]
+    puts [format "SRAM %s: tap %s on %s with %d stages ahead, driver's arrival %.3f ns" [$instance getName] $name \
+        [$feed getName] $stages $arrival]
 }
 
 # Take out the tree's buffers and inverters that no longer drive anything, leaves first

@@ -27,7 +27,7 @@ proc far_net_loads {term} {
 
 # Drive the loads of a net that spans the core through chains of repeaters of their own. The loads
 # within 300 um of the driver stay on its net. The others are grouped by 300 um squares, and each group
-# gets a chain from a root buffer beside the driver: up or down first through the central region, then
+# gets a chain from a root buffer beside the driver, eight chains a root: up or down first through the central region, then
 # across, a repeater every 350 um, none over a macro. The chains' cells are kept from repair, which
 # would take them out.
 proc drive_far_loads {pin_name} {
@@ -80,9 +80,15 @@ proc drive_far_loads {pin_name} {
     }]
     set ::repeater_cells {}
     set root_name "[regsub -all {[^A-Za-z0-9]+} $pin_name _]repeat"
-    set root [make_repeater ${root_name}_root $net $driver_x $driver_y]
-    set count 1
+    # A root drives eight chains at most, the cells' fanout limit
+    set count 0
+    set chain 0
     dict for {key members} $groups {
+        if {$chain % 8 == 0} {
+            set root [make_repeater ${root_name}_root[expr {$chain / 8}] $net $driver_x $driver_y]
+            incr count
+        }
+        incr chain
         set x [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]]
         set y [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]]
         set x [expr {$x / [llength $members]}]

@@ -93,12 +93,20 @@ proc spare_sites {} {
         }
     }
 
-    # Add clusters where placed cells lie beyond the cover, farthest first, in the cell's fence if any
+    # Add clusters where placed cells, or rows that later repairs may fill, lie beyond the cover, farthest
+    # first, in the cell's fence if any. Rows are sampled every 20 um along their length.
     set cells {}
     foreach instance [$block getInsts] {
         if {[[$instance getMaster] isBlock] || [string match spare_* [$instance getName]]} continue
         set box [$instance getBBox]
         lappend cells [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}] [$instance getGroup]]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {double([$box yCenter]) / $dbu}]
+        for {set x [expr {double([$box xMin]) / $dbu + 2.0}]} {$x < double([$box xMax]) / $dbu} {set x [expr {$x + 20.0}]} {
+            lappend cells [list $x $y NULL]
+        }
     }
     set nearest [lrepeat [llength $cells] 1e30]
     set added 0
