@@ -103,11 +103,12 @@ sdf-sim-macro-%: $(SDFSIM_DIR)/xpic_%.sdf
 	$(call asynchronous_captures,$(SDFSIM_DIR)/macro_$*/asynchronous.txt)
 	$(call sdfsim_timed,sdf-sim-macro-$*,scan_macro_tb,$(SDFSIM_NETLIST),$<,$(if $(filter fast,$*),min,max),$(SDFSIM_DIR)/macro_$*,+patterns=$(SDFSIM_DIR)/macro_$*,$(SDFSIM_DIR)/macro_$*/asynchronous.txt)
 
-# Each run on delays broken on purpose: the lockup latch at the head of chain 0 made 25 ns slower, so
+# Each run on delays broken on purpose: a lockup latch (by default the one at the head of chain 0) made 25 ns slower, so
 # that the flop behind it takes its bit a cycle late; one scan flop given 1 ns more hold than its scan
 # input leaves, so that only its hold check fires; and one SRAM's read data made 5 ns later, beyond the
 # MBIST compare. The SDF change fails when a name is no longer in the layout.
 SDFSIM_LOCKUP := scan_lockup_0_1
+SDFSIM_LOCKUP_CHAIN := 0
 SDFSIM_HOLD_FLOP := u_wgt_bank_1.data_launch[52]$$_DFF_N_
 SDFSIM_LATE_MACRO := u_wgt_bank_1.u_sram
 
@@ -117,7 +118,7 @@ sdf-sim-bad-lockup: $(SDFSIM_DIR)/xpic_slow.sdf
 	@mkdir -p $(SDFSIM_DIR)/bad_lockup
 	tclsh tests/netsim/chain_data.tcl $(SDFSIM_CHAINS) $(SDFSIM_DIR)/bad_lockup > /dev/null
 	tclsh tests/cases/change_sdf_delays.tcl $< $(SDFSIM_LOCKUP) IOPATH 1 25 $(SDFSIM_DIR)/bad_lockup/xpic.sdf
-	$(call sdfsim_must_fail,sdf-sim-bad-lockup,scan_shift_tb,$(SDFSIM_NETLIST),$(SDFSIM_DIR)/bad_lockup/xpic.sdf,max,$(SDFSIM_DIR)/bad_lockup,+lengths=$(SDFSIM_DIR)/bad_lockup/chain_lengths.hex,-,chain 0 latency)
+	$(call sdfsim_must_fail,sdf-sim-bad-lockup,scan_shift_tb,$(SDFSIM_NETLIST),$(SDFSIM_DIR)/bad_lockup/xpic.sdf,max,$(SDFSIM_DIR)/bad_lockup,+lengths=$(SDFSIM_DIR)/bad_lockup/chain_lengths.hex,-,chain $(SDFSIM_LOCKUP_CHAIN) latency)
 
 sdf-sim-bad-hold: $(SDFSIM_DIR)/xpic_fast.sdf
 	@mkdir -p $(SDFSIM_DIR)/bad_hold
