@@ -20,6 +20,9 @@ requirements, the run record Power of release 2.0 and the plan.
 Findings R8-1 to R8-8 come from a review of the release 4.0 speed-grade plan
 (specification, Release 4.0) by a reviewer who had only the requirements,
 the run record Timing of release 4.0 and the plan.
+Findings R9-1 to R9-6 come from a review of the release 5.0 portrait plan
+(specification, Release 5.0) by a reviewer who had only the requirements,
+the run record Floorplan of release 5.0 and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -637,3 +640,65 @@ the run record Timing of release 4.0 and the plan.
      - Sign-off run 24 (SIGNOFF PASS, 917,390 um2, 102.62 mW); ``make
        v4_0-correlate-extraction``: worst +0.000 ns on the 200 worst
        endpoints.
+   * - R9-1
+     - high
+     - The plan counted the SRAM lead twice. The floorplan record's B3 was
+       timed with the SRAM clock pins already 0.2 ns ahead in the expected
+       latency, and still missed by 0.441 ns on 264 read paths, 0.265 ns
+       worse than the staggered placement, not 0.085 ns. The lead can grow
+       only to about 0.28 ns before the skew reaches 0.6 ns.
+     - The plan states that the lead is already in the placed figure and
+       that the rest of the read paths close by repair on the real clocks
+       and in the ECO rounds. A first routing at 0.2 ns of lead, with the
+       SRAMs 0.05 to 0.08 ns behind their target, left ``u_fwd_bank_0``'s
+       reads 0.016 ns short after three ECO rounds, so the lead is 0.25 ns
+       and a tap may take a buffer stage ahead of it to come nearer its
+       target. The tree script reports each SRAM against its target and the
+       skew.
+     - The tree stage's report; the own clock check and the sign-off's
+       timing of the final layout (release notes of 5.0).
+   * - R9-2
+     - high
+     - ``u_mbist.bist_enable`` reaches the falling-edge launch words of all
+       14 wrappers in half a cycle, up to 1.8 mm away: -0.734 ns in mbist at
+       placement, -1.33 ns after the tree, where repair gave up on every path
+       because of it. The tree's credit is at most about 0.24 ns.
+     - The enable gets repeaters of its own at detailed placement
+       (``flow/v5_0/repeaters.tcl``): a root buffer at the driver and a chain
+       of ``sg13g2_buf_8`` to each group of loads, one every 350 um, kept
+       from repair. No exception is set.
+     - Detailed placement: mbist -0.230 ns, the same as func; the sign-off's
+       timing of the final layout in the MBIST mode.
+   * - R9-3
+     - medium
+     - Over all 644 rows, 917,390 um2 of cells and the macros fill 52.0%, and
+       53% would need more than the cell-area goal allows.
+     - The plan states the definition that every release uses: cells and
+       macros over the rows' span, which leaves out the 19 rows under the
+       grid's bars (625 rows, 4,107,348 um2).
+     - ``flow/check_utilization.tcl`` on the final layout, from 53% to 54%.
+   * - R9-4
+     - medium
+     - The record showed B3 only to global route, while every signal pin of
+       the turned macros is on Metal2 across a vertical edge, which only
+       detailed routing can judge.
+     - B3 went on through detailed routing; the release notes give the
+       router's violations and the sign-off's routing check.
+     - The route stage of release 5.0 and the sign-off's routing and
+       antenna checks.
+   * - R9-5
+     - low
+     - The spare rule left a cell 147 um from a centre, and cells that the
+       tree, repair and hold buffering add later are not covered; a cell in
+       the 31 um gap between two pairs of a column lies over 200 um from the
+       clusters along the channels.
+     - The added clusters go where any placed cell lies beyond 145 um, so
+       cells in a gap get their own. The reach check runs on the final layout.
+     - ``flow/check_spares.tcl`` on the final layout, and its failure on a
+       copy without the central clusters.
+   * - R9-6
+     - low
+     - The plan quoted the Metal5 tracks over the inner macro at full count
+       (1,230 to 1,618) as the tracks at 70%.
+     - The plan gives 861 to 1,133 tracks at 70% against 240 to 330 nets.
+     - Specification, Release 5.0, Macros and channels.

@@ -1641,3 +1641,192 @@ Targets
   times the workload power and over an MBIST run at 160 MHz, spares about
   1% with every cell within 150 um of a cluster, and the scan, MBIST and
   equivalence checks of 3.0 on the 4.0 netlist.
+
+Release 5.0
+-----------
+
+Release 5.0 is the portrait part for the processor's row floorplan, where
+four blocks stand side by side between the channelizer along the north and
+the routing switch along the south, each in a slot about 1.4 times as tall
+as it is wide, with the bus, TAP, scan, clock and reset nets arriving along
+a control channel on the slot's west side. It has release 4.0's function at
+160 MHz, with the IDCODE at ``32'h6000_1001`` (version field 6, part number
+1). No other value at the ports or in the register map changes, and the
+ports keep 4.0's names, directions and widths.
+
+Sources and flow
+  The RTL is 4.0's with ``eco/rtl_5_0.patch``, which changes only the
+  IDCODE, and the bench is 4.0's with ``eco/bench_5_0.patch``, which changes
+  only the register package. The constraints are 4.0's, and synthesis runs
+  the script of 1.0. The layout stages run in a work folder under
+  ``build/v5_0`` with 4.0's constraints, whose functional, capture and MBIST
+  files also read the clock latency expected before the tree (below). The
+  scan swap, the ECO rounds and the final stage are 1.0's scripts. The
+  floorplan, the grid, placement, stitching, detailed placement with its
+  spare sites and repeaters, the tree and routing are 5.0's own scripts in
+  ``flow/v5_0``, copies of the earlier ones where the geometry changes what
+  they do: fences and spares for vertical channels, chains kept to a
+  stretch of the core, and antenna repair that reaches the port nets, whose
+  pins stand behind the west column or at the north edge.
+
+Outline
+  The core is 3,622 sites by 644 rows, 1,738.56 by 2,434.32 um, 1.400:1.
+  Utilization counts cells and macros over the rows' span, as in every
+  release: the power grid takes out the 19 rows under its two bars, which
+  hold no cells, and leaves 625 rows, 4,107,348 um2. Release 4.0's routed
+  cell area of 917,390 um2 and the macros' 1,284,555 um2 fill 53.6% of
+  them; the goal of 928,390 um2 gives 53.9%, and 53% needs at least
+  892,340 um2. Over all 644 rows the same layout would read 52.0%. The die adds about 10 um on
+  every side, 1,758.72 by 2,457.00 um, 4,321,175 um2, under the 4,410,000
+  um2 that the goal allows.
+
+Pins by edge
+  .. list-table::
+     :header-rows: 1
+
+     * - Edge
+       - Ports, in order
+       - Place
+     * - north
+       - the 54 ``in_*`` ports, west to east in release 1.0's north-to-south
+         order on its west edge (``in_valid`` first, ``in_v_q[0]`` last)
+       - Metal4, four sites apart, centred on the overlap pair's channel
+     * - south
+       - the 54 ``out_*`` ports, west to east in 1.0's north-to-south order
+         on its east edge
+       - Metal4, four sites apart, ending 20 um west of the east column
+     * - west
+       - every other port, north to south in 1.0's west-to-east order on its
+         south edge, ``ahb_hrdata[31]`` first, ``core_clk`` between
+         ``fabric_clk`` and ``core_rst_n``, ``scan_out[15]`` last
+       - Metal3, 12.18 um apart, with ``core_clk`` in the middle of the edge
+
+  The project's outline check (``flow/check_outline.tcl``) measures the
+  core's ratio, the die's area, each pin's edge and each group's order
+  against 4.0's final layout.
+
+Macros and channels
+  The floorplan record of release 5.0 compares the arrangements that were
+  carried through placement and global route. Release 4.0's columns do not
+  fit side by side: the widest pairs take 784 and 703 um of the 1,739 um, and
+  stacked in two staggered columns they overlap over 570 um of height with a
+  neck of 241 um between them, where global route overflowed by 3,513
+  tracks. So every pair is turned through 90 degrees: the left macro R90
+  and the right one R270, both pin edges facing a vertical channel between
+  them. The west column holds forward pairs A and B above weight pair A,
+  the east column inverse pairs A and B above weight pair B, each a halo in
+  from the core's edge, and the overlap pair hangs from the north edge in
+  the middle with the ``in_*`` pins at its channel's north end. Each
+  engine's two pairs stand together, because an engine multiplexes their
+  read data, and the weight unit lies between the two weight pairs. The
+  central region is 851.80 um wide.
+
+  Each channel is 119 to 164 um wide, the height that release 2.0 gave the
+  same pair's channel, since it holds the same wrappers. Its nets leave
+  over the inner macro on Metal5, open above the macros, where 70% of the
+  tracks gives 861 to 1,133 against 240 to 330 nets, and through its ends. Each channel is a fence that holds its pair's wrapper cells and
+  lets in the buffers that repair adds. R90 leaves the macros' pins on
+  Metal2, reached across a vertical edge, and lays their Metal4 supply
+  strips horizontal.
+
+Supply grid and taps
+  The grid is release 1.0's: Metal1 rails, Metal5 straps every 30.24 um,
+  TopMetal1 straps every 25 um with a VDD bar along the north edge and a VSS
+  bar along the south edge. The macro grid joins each macro's Metal4 supply
+  strips to the Metal5 straps that overlap them and to the TopMetal1 straps
+  that cross them. The row floorplan's TopMetal2 feeds each rail at five
+  taps, three at the north end of the slot and two at the south end, which
+  are the sign-off's power sources: VDD at 30%, 50% and 70% of the core's
+  width on the north bar and on its straps' south ends at 40% and 60%, VSS
+  on its straps' north ends at 35%, 50% and 65% and on the south bar at 40%
+  and 60%, over the engines and the weight unit. The straps are 2,434 um
+  long against 1,750 um in 4.0, and the drop along a strap fed from its ends
+  grows with the square of its length, so the far side from the taps, the
+  middle of the core, drops about twice 4.0's 0.37% at 1.25 times the
+  workload, about 0.7%, under the 2% limit.
+
+Clock
+  ``core_clk`` enters in the middle of the west edge. Release 3.0's tree
+  builds a branch for each channel, headed at the channel's middle, and one
+  for the central region, and a trunk from the port to the heads, with the
+  gates' own trees built first. The farthest sinks, at the far ends of the
+  east column's channels, lie about 2,700 um from the port, against about
+  2,970 um from 4.0's south-centre port to its far corners, which gave
+  2.29 ns of insertion, so the insertion is expected near 2.3 ns, under
+  3.0 ns.
+
+SRAM clock pins
+  Release 4.0 moved the SRAMs' clock pins to taps on the trunk after the
+  tree, which set their lead by the tree's shape. In 5.0 the SRAM clock pins
+  have their own latency target: the registers' median latency less a lead
+  of 0.25 ns. The lead is set from the read paths' need. Release 4.0's
+  routed read paths kept +0.165 ns with the SRAMs 0.063 ns ahead of their
+  read registers, and the floorplan record's placement of B3, timed with
+  the lead already in its expected latency, misses by 0.441 ns, 0.265 ns
+  worse than the staggered placement; the difference is the read data's
+  longer wire along the turned channel, which the lead does not change.
+  Release 4.0 gained about 0.5 ns on these paths from placement to the
+  routed layout, through repair on the real clocks. A first routing of B3
+  with a lead of 0.2 ns left the read paths of ``u_fwd_bank_0`` 0.016 ns
+  short after three ECO rounds, with the SRAMs clocked 0.05 to 0.08 ns
+  later than their target, so the lead is 0.25 ns. With the registers
+  spread over about 0.25 ns, the skew over registers and SRAM pins comes to
+  about 0.45 ns, and a lead of about 0.35 ns would reach the 0.6 ns limit.
+  After the tree the script moves each SRAM's clock pins to a tap, an
+  ``sg13g2_buf_8`` with an ``sg13g2_buf_4`` ahead of it where that comes
+  nearer, on the net of their clock path whose arrival plus the tap's
+  delay (0.19 ns, and 0.10 ns for the stage, measured on 5.0's tree) lies
+  nearest the target, and reports each SRAM's latency against it and the
+  skew.
+
+Latency expected before the tree
+  Synthesis and placement time the clocks as ideal. Release 4.0 left out
+  there that the clock gates sit on the trunk, 0.6 to 0.7 ns ahead of the
+  registers, so the gate enables and the butterflies were read wrongly and
+  only the tree stage's repair closed them. In 5.0 synthesis and every stage
+  before the tree read ``constraints/v5_0/expected_latency.sdc``, generated
+  by ``flow/v5_0/expected_latency.tcl`` from 4.0's routed layout: the
+  registers' median latency for each clock (1.973 ns on ``core_clk``), each
+  kind of gate's median at its clock pins (1.428 ns behind the inverted
+  clock, 1.308 ns on the plain one), the median of the registers behind
+  each kind at the gates' outputs (2.087 and 2.026 ns), and the SRAM target
+  at the SRAMs' clock pins (1.723 ns). The settings hold only while the tree is not
+  built, and the tree script takes them off before it times the tree.
+
+Far half-cycle paths
+  The MBIST enable (``u_mbist.bist_enable``) reaches the falling-edge
+  launch words of all 14 wrappers in half a cycle, up to 1.8 mm from the
+  controller in the middle of the core. Its repaired buffer chain missed by
+  over 1 ns at placement, and repair then gave up on every path. At
+  detailed placement it gets repeaters of its own
+  (``flow/v5_0/repeaters.tcl``): the repair's buffers on it are taken out,
+  and each group of loads more than 300 um away gets a chain of
+  ``sg13g2_buf_8`` from a root buffer at the driver, one every 350 um
+  along a path up or down through the central region and then across,
+  none over a macro, kept from later repair. No exception is set on these
+  paths.
+
+Scan
+  The 16 chains are cut from one serpentine of 35 um bands over every scan
+  flop, west to east and back from south to north, so each chain takes
+  about a sixteenth of the bands, a stretch about 150 um tall across the
+  core, and no chain runs the length of the die. Within a chain the flops
+  follow by clock and edge, falling-edge flops first, each group along the
+  serpentine, with a lockup latch at each change of clock. Chains stay
+  within one flop of each other's length.
+
+Spares
+  Clusters of release 3.0's mix stand on a grid over the central region
+  and along the middle of each channel, and further clusters go where a
+  placed cell lies farther than 145 um from every cluster's centre, so a
+  cell in the gap between two pairs of a column gets a cluster of its own.
+  At placement that gave about 96 clusters, about 1% of the cells, with the
+  farthest cell 148 um from a centre. The reach check runs again on the
+  final layout, with the tree's, repair's and hold buffers in.
+
+Targets
+  The 5.0 configuration includes the locked limits of the speed grade and
+  no other, holds the workload power at 105.7 mW at most and the cell area
+  at 928,390 um2 at most, and freezes 4.0's ports. Utilization lies from 53%
+  to 54%, the core's ratio from 1.37 to 1.43 and the pins on their edges in
+  order, by the project's own checks. Every other target of 4.0 holds.
