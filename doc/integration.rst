@@ -43,6 +43,54 @@ can use TopMetal2 only.
        ``scan_enable``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
        for i = 0 to 15
 
+The portrait part
+-----------------
+
+Release 5.0 is a second part with release 4.0's function, ports and speed
+grade, for the row floorplan in which the four blocks stand side by side
+between the channelizer along the north and the routing switch along the
+south, each in a slot about 1.4 times as tall as it is wide, with the bus,
+TAP, scan, clock and reset nets in a control channel on the slot's west
+side. Its die is 1758.72 x 2457.00 um (4,321,175 um2) and its core 1738.56 x
+2434.32 um (1.40:1), with 10.08 um for pins on the west and east sides and
+11.34 um on the north and south sides, so it fits a slot of at least those
+outer dimensions. Layers are as for the other releases: route over it on
+TopMetal2 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place and order
+   * - north, Metal4, 1.92 um pitch
+     - ``in_*``
+     - x = 828.70 to 930.46 um, west to east in release 1.0's
+       north-to-south order: ``in_valid``, ``in_ready``, ``in_first``,
+       ``in_chan[2:0]``, ``in_h_i[11:0]``, ``in_h_q``, ``in_v_i``,
+       ``in_v_q``
+   * - south, Metal4, 1.92 um pitch
+     - ``out_*``
+     - x = 1183.50 to 1285.26 um, west to east in 1.0's north-to-south
+       order: ``out_valid``, ``out_ready``, ``out_first``,
+       ``out_chan[2:0]``, ``out_h_i[11:0]``, ``out_h_q``, ``out_v_i``,
+       ``out_v_q``
+   * - west, Metal3, 12.18 um pitch
+     - bus, TAP, scan, clocks and resets
+     - y = 2407.50 down to 772.86 um, north to south in 1.0's west-to-east
+       order, ``ahb_hrdata[31]`` first and ``scan_out[15]`` last, with
+       ``core_clk`` at y = 1231.50 um between ``fabric_clk`` and
+       ``core_rst_n``
+
+Your TopMetal2 feeds each rail at five taps on the block's TopMetal1 straps,
+three at the slot's north end and two at its south end, as for the other
+releases. They are the power sources of ``signoff/xpic_5_0.toml``: VDD at
+x = 531.65, 879.36 and 1227.07 um on the north bar (y = 2433.66 um) and at
+x = 695.08 and 1045.08 um on strap ends near the south edge (y = 56.45 um),
+VSS at x = 607.58, 882.58 and 1132.58 um on strap ends near the north edge
+(y = 2398.49 um) and at x = 705.50 and 1053.22 um on the south bar
+(y = 26.34 um), all in the block's coordinates.
+
 Power
 -----
 
@@ -135,8 +183,8 @@ An MBIST run clears the weight macros and leaves ``CHAN_CFG`` as it is. Before
 you start a run from the bus, write ``freeze = 1`` to every channel, and after
 it restore the weights and write ``freeze = 0`` again. After a run started
 from the TAP, do the same or reset the core. Read the IDCODE through the TAP
-(version field 31:28: 1 for release 1.0, 2 for 1.1, 3 for 2.0, 4 for 3.0 and 5 for 4.0) to tell
-which reset value applies.
+(version field 31:28: 1 for release 1.0, 2 for 1.1, 3 for 2.0, 4 for 3.0, 5 for 4.0 and 6 for
+5.0) to tell which reset value applies.
 
 Port budgets
 ------------
@@ -209,19 +257,20 @@ that a pattern can write and read every macro.
        which lie on no chain, and a test of the TAP's own state and
        instruction registers beyond the TAP instructions.
 
-Each of the five releases needs its own pattern set. In release 1.1 the
+Each of the six releases needs its own pattern set. In release 1.1 the
 chain bits of the eight ``chan_freeze`` flops hold the complement of
 ``freeze``, and the changed cones capture other values, so patterns made for
 1.0 fail on a good 1.1 die. Release 2.0 is a new layout on all layers that
 recovers cell area, with the outline, pins and pin order of 1.0, and release
 3.0 is another that adds clock gates in the same outline, and release 4.0
-another at 160 MHz with 3.0's gates. In 3.0 and 4.0 a scan flop
+another at 160 MHz with 3.0's gates, and release 5.0 is 4.0's function in
+the portrait outline, with chains of its own. In 3.0, 4.0 and 5.0 a scan flop
 behind a closed gate keeps its value in capture, so the pattern generator must
 model the gates (the chain description's set-up says which). Read the IDCODE
 through the TAP first, and apply the set made from that release's netlist and
 chain description (``handoff/`` for 1.0, ``handoff_1_1/`` for 1.1,
-``handoff_2_0/`` for 2.0, ``handoff_3_0/`` for 3.0 and ``handoff_4_0/`` for
-4.0).
+``handoff_2_0/`` for 2.0, ``handoff_3_0/`` for 3.0, ``handoff_4_0/`` for
+4.0 and ``handoff_5_0/`` for 5.0).
 
 The chain description begins with the set-up that a pattern generator needs:
 the TAP sequence that enters ``SCAN_MODE``, the states of ``scan_enable``, the

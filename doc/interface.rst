@@ -23,7 +23,7 @@ Ports
      - 1
      - 
      - south
-     - core clock, 136 MHz (160 MHz in release 4.0)
+     - core clock, 136 MHz (160 MHz in releases 4.0 and 5.0)
    * - ``core_rst_n``
      - in
      - 1
@@ -338,7 +338,8 @@ driven in Shift-IR and Shift-DR only (otherwise 0).
      - ``IDCODE`` (after reset)
      - 32 bits, parameter ``IDCODE``: 0x10000001 in release 1.0,
        0x20000001 in release 1.1, 0x30000001 in release 2.0, 0x40000001
-       in release 3.0 and 0x50000001 in release 4.0 (version field 31:28)
+       in release 3.0, 0x50000001 in release 4.0 and 0x60001001 in release
+       5.0, the portrait part (version field 31:28, part number 27:12)
    * - 1000
      - ``SCAN_MODE``
      - bypass (1 bit); ``test_mode`` is 1 while this instruction is current
