@@ -360,3 +360,12 @@ are at 6.25 ns.
      - 0
      - 0
      - 917,390
+   * - release 5.0 run 27, ``--record``
+     - 84b3208
+     - whole sign-off of the portrait part, SIGNOFF PASS, 31 checks; 99.76 mW at 160 MHz
+     - +0.153
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 912,213

@@ -6,18 +6,23 @@ It takes 64-sample bursts of H and V samples for eight channels, forms
 128-point overlap-save frames, transforms them, applies a 2x2 canceller per
 bin whose cross weights adapt every block, transforms back and streams the
 valid half of each frame to the routing switch. The block is flat, in the IHP
-SG13G2 PDK at 136 MHz, and at 160 MHz in its speed grade, release 4.0, with
-14 SRAM macros, full scan, MBIST on every macro and an IEEE 1149.1 TAP.
+SG13G2 PDK at 136 MHz, and at 160 MHz in its speed grade, release 4.0, and
+in its portrait part, release 5.0, with 14 SRAM macros, full scan, MBIST on
+every macro and an IEEE 1149.1 TAP.
 
-![Routed layout of release 4.0](doc/xpic_layout_4_0.png)
+![Placed units of release 5.0](doc/xpic_units_5_0.png)
 
-The picture shows the routed layout of release 4.0 from sign-off run 24
-([runs/timing_4_0.rst](runs/timing_4_0.rst)): the forward
-banks and the overlap buffer in the west column, the inverse and weight banks
-in the east column, each pair's wrappers in the channel between its two
-macros, and the logic in the central region.
-[doc/xpic_units_4_0.png](doc/xpic_units_4_0.png) shows the same layout's
-placed cells coloured by unit, the spare cells included. The pictures of
+The picture shows the placed cells of release 5.0, the portrait part, by
+unit, from the layout of sign-off run 27
+([runs/floorplan_5_0.rst](runs/floorplan_5_0.rst)): the SRAM pairs turned
+through 90 degrees in columns on the west and east edges, forward pairs and
+weight pair A in the west, inverse pairs and weight pair B in the east, the
+overlap pair hanging from the north edge, each pair's wrappers in the
+channel between its two macros, and the logic in the central region.
+[doc/xpic_layout_5_0.png](doc/xpic_layout_5_0.png) shows the routed layout.
+[doc/xpic_layout_4_0.png](doc/xpic_layout_4_0.png) and
+[doc/xpic_units_4_0.png](doc/xpic_units_4_0.png) show release 4.0's layout
+of sign-off run 24, in the landscape outline of releases 1.0 to 4.0. The pictures of
 release 3.0 (sign-off run 21) are [doc/xpic_layout_3_0.png](doc/xpic_layout_3_0.png)
 and [doc/xpic_units_3_0.png](doc/xpic_units_3_0.png), those of release 2.0 (sign-off run 17) are [doc/xpic_layout_2_0.png](doc/xpic_layout_2_0.png)
 and [doc/xpic_units_2_0.png](doc/xpic_units_2_0.png), and
@@ -25,10 +30,27 @@ and [doc/xpic_units_2_0.png](doc/xpic_units_2_0.png), and
 [doc/xpic_units.png](doc/xpic_units.png) show release 1.0's layout of
 sign-off run 8, which release 1.1 keeps.
 
-**Status: Release 4.0 (figures at commit 6d9943c, layout inputs those of
+**Status: Release 5.0 (figures at commit d7729ec, layout inputs those
+of 84b3208), Release 4.0 (figures at commit 6d9943c, layout inputs those of
 25e4098), Release 3.0 (commit 26aeb5a, build inputs those of fa42892),
 Release 2.0 (commit 91f87e9), Release 1.1 (commit 997b3c6) and Release 1.0
-(commit debbc64).** All five are signed off.
+(commit debbc64).** Releases 1.0 to 4.0 are signed off and released. Release
+5.0 gives SIGNOFF PASS in the working build; its clean-clone `make signoff`
+with the other five releases and the sign-off's `--release` run have not
+run yet, so it is not yet released, and they are the next runs.
+
+Release 5.0 is the portrait part for the processor's row floorplan: release
+4.0's function at 160 MHz, IDCODE `0x60001001`, in a core of 1,738.56 x
+2,434.32 um (1.40:1) with `in_*` on the north edge, `out_*` on the south
+edge and the other ports on the west edge, each group in release 1.0's
+order. Its figures come from sign-off run 27 on the layout that the
+scripts of commit 84b3208 build: SIGNOFF PASS, 31 checks passed, the frozen ports and the goals
+on power (99.76 mW, at most 105.7) and cell area included. Setup is
++0.153 ns at slow and hold +0.083 ns at fast. The floorplan record
+([runs/floorplan_5_0.rst](runs/floorplan_5_0.rst)) compares the macro
+arrangements, and the release notes ([doc/release_5_0.rst](doc/release_5_0.rst))
+give what changed, the slack, power and area against 4.0 and what stays
+open.
 
 Release 4.0 is the 160 MHz speed grade: release 3.0's function and clock
 gates at 6.25 ns, IDCODE `0x50000001`, on a new layout on all layers in
@@ -201,6 +223,27 @@ targets of its own:
 | Coverage and mutants | 90%; 85% and 70% | 99.05% and 98.33%; 29 of 30, 19 of 20, the two survivors killed by the wrapper's unit test | sign-off run 24, `make v4_0-gating-test v4_0-gating-test-bad` | closed |
 | Hand-off views equal to a rebuild | every kept view, SDCs and Liberty at 6.25 ns | 11 of 11 in `handoff_4_0/` | sign-off run 24, rebuilt | closed |
 
+Release 5.0 against the locked limits of the 160 MHz speed grade and the
+targets of its own:
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Core clock, every mode at slow and fast, gating checks included | 160 MHz (6.25 ns), hold at fast too | setup +0.153 ns at slow, hold +0.083 ns at fast | sign-off run 27 | closed |
+| Worst path by class | every class met, in the release notes | SRAM reads +0.150 ns, half cycle into launch words +0.624, gate enables +0.725, butterflies +0.544, weight unit +0.548, bus side +0.797, SRAM inputs +1.118, crossings +3.349, stream inputs +0.864, outputs +1.083 | timing record of the routed layout with the flow's extraction, runs/floorplan_5_0.rst | closed |
+| Power at the workload, at 160 MHz | 105.7 mW at most | 99.76 mW (4.0: 102.62 mW) | sign-off run 27, goal on power | closed |
+| Area, outline, pins | 928,390 um2 of cells at most; core 1.37 to 1.43:1, 53% to 54% of the rows, die at most 4,410,000 um2, pins on their edges in 1.0's order; 4.0's ports | 912,213 um2, 53.48% of the rows; core 1.400:1, die 4,321,175 um2, every pin on its edge in order; 0 changes to the ports | sign-off run 27 goal and frozen, `make v5_0-backend-checks v5_0-outline-bad` | closed |
+| Clock insertion and skew at every register and SRAM pin | 3.0 ns and 0.6 ns | core_clk 1.889 ns and 0.406 ns (earliest an SRAM pin, 1.484 ns), fabric_clk 0.677 ns and 0.015 ns | `make v5_0-backend-checks`, sign-off run 27 clocks | closed |
+| SRAM clock latency target | the registers' median less 0.25 ns | SRAM pins 1.605 to 1.708 ns against 1.642 ns at the tree stage | tree stage | closed |
+| Hold buffers | 10% of cell area | 566 cells, 5,919 um2, 0.65% | `make v5_0-backend-checks` | closed |
+| Static IR | within its limits at 1.25 times the workload power and over MBIST at 160 MHz, with the row floorplan's taps | 0.606% (7.28 mV) at the workload; 0.697% (8.37 mV) at 98.27 mW over the March run | sign-off run 27, `make v5_0-mbist` | closed |
+| Spare cells | about 1%, every cell within 150 um, a buffer in every cluster | 618 cells in 103 clusters, 1.14%; farthest cell 147.0 um | `make v5_0-backend-checks v5_0-spares-bad` | closed |
+| Scan and test | 16 chains within 2%, ordered by the new placement, lockups, gates open in shift; shift, reset, MBIST at 160 MHz and scan write-then-read on the final netlist with and without delays; MBIST under 40,000 cycles | 446 to 447 flops, each chain on a stretch of the core; every run passes | `make v5_0-netsim v5_0-sdf-sim` | closed |
+| Equivalence | full proof, fails on a bad netlist and on 4.0's IDCODE | 4,346 compare points proved; fails with the access gate tied open, and on the RTL with 4.0's IDCODE at `u_tap.data_shift[12]`, `[28]` and `[29]` | `make v5_0-equivalence v5_0-equivalence-gate-bad v5_0-equivalence-bad`, sign-off run 27 equiv | closed |
+| Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v5_0-correlate-extraction` | closed |
+| DRC with the kit's extra rules | no marker, with its own `--out` | started at the same time as run 27 and still running when these figures were committed, so no result is recorded | `signoff run signoff/xpic_5_0_extra_rules.toml --only drc` | open |
+| Hand-off views equal to a rebuild | every kept view, the LEF with the portrait outline | 11 of 11 in `handoff_5_0/` | sign-off run 27, rebuilt | closed |
+| Clean-clone `make signoff` of six releases, `--release` on 5.0 | SIGNOFF PASS for each | not run yet | | open |
+
 ## Using the repository
 
 You need the installed tools that the project runs: the sign-off command
@@ -212,8 +255,9 @@ The test command is `make ci`. It runs the sign-off's lock, design, bench,
 coverage and mutation checks, the reference model's checks, the flow through
 global placement and scan stitching with the placed-design checks, the
 equivalence check of the stitched netlist with the RTL, the early sign-off
-on the placed DEF, and for releases 1.1, 2.0, 3.0 and 4.0 the patches, their
-register packages and their benches, 4.0's at 6.25 ns. CI calls it from `.ci/run`.
+on the placed DEF, and for releases 1.1, 2.0, 3.0, 4.0 and 5.0 the patches,
+their register packages and their benches, 4.0's and 5.0's at 6.25 ns. CI
+calls it from `.ci/run`.
 
 | Target | What it does |
 |---|---|
@@ -228,7 +272,7 @@ register packages and their benches, 4.0's at 6.25 ns. CI calls it from `.ci/run
 | `make sdf-sim sdf-sim-bad` | scan shift, MBIST, reset and scan write-then-read of the final netlist with the delays of the slow and fast corners, and the failure of shift and MBIST on broken delays |
 | `make signoff-mbist` | power and IR drop over the MBIST run |
 | `make equivalence-final equivalence-final-bad` | the equivalence tool's full proof of the final netlist against the RTL, and its failure on two bad inputs |
-| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff`, `make v2_0-signoff`, `make v3_0-signoff` and `make v4_0-signoff` |
+| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff`, `make v2_0-signoff`, `make v3_0-signoff`, `make v4_0-signoff` and `make v5_0-signoff` |
 | `make v1_1-views` | release 1.1: patched sources, their synthesis, the ECO stage on the 1.0 final database, the final stage and the hand-off set in `build/v1_1/` |
 | `make v1_1-handoff` | copies a new 1.1 hand-off set into `handoff_1_1/` |
 | `make v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence v1_1-equivalence-bad` | the own checks, the netlist simulations with and without delays, and the equivalence proof on release 1.1 with its failure on a miswired spare |
@@ -253,6 +297,13 @@ register packages and their benches, 4.0's at 6.25 ns. CI calls it from `.ci/run
 | `make v4_0-backend-checks v4_0-spares-bad v4_0-netsim v4_0-sdf-sim v4_0-mbist v4_0-equivalence v4_0-equivalence-gate-bad v4_0-equivalence-bad v4_0-correlate-extraction v4_0-power` | the 3.0 lines above on release 4.0, the simulations and the power at 6.25 ns, and the bad RTL with 3.0's IDCODE |
 | `make v4_0-signoff` | the 4.0 lines above but the record, the extraction check and the flow's power, then the whole sign-off of 4.0 (`signoff/xpic_4_0.toml`) |
 | `make v4_0-pictures` | the two pictures of the 4.0 layout |
+| `make v5_0-views` | release 5.0, the portrait part: patched sources, their synthesis with the expected clock latency, every layout stage at 6.25 ns in `build/v5_0/` (turned macro pairs, SRAM clock latency target, repeaters of the MBIST enable), the final stage and the hand-off set; `V50_ARRANGEMENT=staggered` and `V50=build/...` rebuild the floorplan record's other arrangement in a folder of its own |
+| `make v5_0-handoff` | copies a new 5.0 hand-off set into `handoff_5_0/` |
+| `make v5_0-probe v5_0-timing-record v5_0-ideal-record` | the floorplan record's global route, congestion and wire length, and the placement's timing by class with the expected latency and with ideal clocks |
+| `make v5_0-expected-latency` | writes `constraints/v5_0/expected_latency.sdc` from 4.0's routed tree |
+| `make v5_0-backend-checks v5_0-outline-bad v5_0-spares-bad v5_0-netsim v5_0-sdf-sim v5_0-mbist v5_0-equivalence v5_0-equivalence-gate-bad v5_0-equivalence-bad v5_0-correlate-extraction` | the 4.0 lines above on release 5.0, with the outline and pin-edge check and its failure on 4.0's layout, and the bad RTL with 4.0's IDCODE |
+| `make v5_0-signoff` | the 5.0 lines above but the records and the extraction check, then the whole sign-off of 5.0 (`signoff/xpic_5_0.toml`) |
+| `make v5_0-pictures` | the two pictures of the 5.0 layout |
 | `make picture picture-units` | the two layout pictures, from the final DEF |
 | `make ci` | everything that CI runs |
 
@@ -429,9 +480,15 @@ stay listed:
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
+- Release 5.0 has not yet had its clean-clone `make signoff` with the
+  other five releases, nor the sign-off's `--release` run, so it is signed
+  off in the working build only. Its SRAM read paths rest on the SRAMs'
+  0.25 ns lead, its tap delays in the tree script were measured on its own
+  tree, and its flow-control and bus pins lie up to 1.9 mm from their
+  registers at placement, within their budgets (doc/release_5_0.rst).
 - Release 4.0's gate enables and butterflies close only after the tree
   stage's repair, since synthesis and placement time them with ideal
-  clocks; an SRAM is the earliest clock sink, with the skew at 0.535 ns of
+  clocks (release 5.0 gives them the expected latency); an SRAM is the earliest clock sink, with the skew at 0.535 ns of
   0.6 ns; the synchronizers' first stages have about 1.1 ns less to resolve
   in than at 136 MHz, and no MTBF figure is computed, since the kit gives
   no metastability data.
