@@ -220,7 +220,8 @@ v5_0-netsim: $(V50)/final/xpic.v $(V50)/final/xpic_chains.txt
 	    NETSIM_DIR=$(V50)/netsim_final NETSIM_CORE_PERIOD=6.25
 v5_0-sdf-sim: $(V50_VIEWS)
 	$(MAKE) sdf-sim sdf-sim-bad SDFSIM_BUILD=$(V50) NETSIM_CORE_PERIOD=6.25 'SDFSIM_HOLD_FLOP=u_wgt_bank_1.data_launch[52]$$$$_DFF_P_' \
-	    SDFSIM_LOCKUP=$$(awk '/^ +lockup /{print $$2; exit}' $(V50)/final/xpic_chains.txt)
+	    SDFSIM_LOCKUP=$$(awk '/^ +lockup /{print $$2; exit}' $(V50)/final/xpic_chains.txt) \
+	    SDFSIM_LOCKUP_CHAIN=$$(awk '/^ +lockup /{split($$2, part, "_"); print part[3]; exit}' $(V50)/final/xpic_chains.txt)
 
 # Own checks of the final layout: clock insertion and skew, hold-buffer share, utilization from 53% to 54%,
 # scan enable arrival, the reach of the spare cells, and the outline and pin edges against release 4.0's
