@@ -88,7 +88,9 @@ define equivalence_final_run
     echo "$(2): eqcheck exit $$status after $$(cat $(1)/seconds) s, $$(grep -o '"compare_points_compared":[0-9]*' $(1)/report.json 2> /dev/null | cut -d: -f2) compare points"
 endef
 
-# Pass only if eqcheck found a difference (exit 1) and lists each expected register among the failing points
+# Pass only if eqcheck found a difference (exit 1) and lists each expected register among the failing points.
+# An entry may name alternatives joined by '|': one of them must be listed. eqcheck's report keeps only the
+# first few failing points (differences_truncated), so a change planted in a bank of registers names the bank.
 # Arguments: folder, name, expected registers
 define equivalence_final_must_fail
 @status=$$(cat $(1)/status); \
@@ -97,7 +99,7 @@ define equivalence_final_must_fail
     grep -o '"candidate":"[^"]*"' $(1)/report.json | cut -d'"' -f4 | sed -e 's/:[a-z_]*$$//; s/\$$_[A-Z0-9_]*$$//' > $(1)/failing.txt; \
     echo "$(2): failing points: $$(tr '\n' ' ' < $(1)/failing.txt)"; \
     for register in $(foreach register,$(3),'$(register)'); do \
-        grep -q -x -F "$$register" $(1)/failing.txt || { echo "$(2): $$register is not among the failing points"; exit 1; }; \
+        echo "$$register" | tr '|' '\n' | grep -q -x -F -f - $(1)/failing.txt || { echo "$(2): $$register is not among the failing points"; exit 1; }; \
     done; \
     echo "$(2): eqcheck found the difference, as it must"
 endef
@@ -113,8 +115,9 @@ equivalence-final:
 equivalence-final-bad: equivalence-final-bad-rtl equivalence-final-bad-netlist
 
 # Release 1.0 netlist against the release 1.1 RTL, whose patch resets chan_freeze to ones and changes the
-# IDCODE in bits 28 and 29
-EQUIVALENCE_BAD_RTL_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7,u_regs.chan_freeze[$(bit)]) u_tap.data_shift[28] u_tap.data_shift[29]
+# IDCODE in bits 28 and 29: one bit of chan_freeze and both IDCODE bits must be among the failing points
+EQUIVALENCE_BAD_RTL_REGISTERS := $(subst $(space),|,$(foreach bit,0 1 2 3 4 5 6 7,u_regs.chan_freeze[$(bit)])) \
+    u_tap.data_shift[28] u_tap.data_shift[29]
 equivalence-final-bad-rtl: v1_1-sources
 	$(call equivalence_final_inputs,build/final/xpic.odb,$(sort $(wildcard build/v1_1/src/rtl/*.sv)),build/synth/stages,build/equivalence_final_bad_rtl,$@)
 	$(call equivalence_final_run,build/equivalence_final_bad_rtl,$@)
