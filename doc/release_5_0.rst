@@ -205,6 +205,10 @@ Figures
      - within 0.05 ns on the 200 worst endpoints
      - +0.000 ns
      - +0.000 ns
+   * - DRC with the kit's extra rules
+     - no marker, with its own ``--out``
+     - 0 markers from 862 rules, density not checked (runs/release_5_0.rst)
+     - 0 markers
    * - Hand-off
      - views equal to a rebuild
      - 11 of 11 in ``handoff_5_0/``

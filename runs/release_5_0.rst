@@ -33,7 +33,20 @@ Extra-rule DRC
 --------------
 
 ``signoff run signoff/xpic_5_0_extra_rules.toml --only drc -j 4 --out
-build/signoff/v5_0_extra_rules`` on the same GDS: started at the same time as run 27 and still running when these figures were committed, so no result is recorded
+build/signoff/v5_0_extra_rules`` on the GDS of run 27's layout (SHA-256
+d4edd8a7...), started again after the run beside run 27 had been cut short
+with no result. It took 7,594 s, while the clean-clone ``make signoff``
+below ran on eight threads beside it::
+
+    PASS  drc          3 of 3 items passed, 7594 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    gds/wires 0 shapes of the database are missing from the GDS
+    gds/cells 0 cells differ between the GDS and the database
+    deck ran 862 KLayout rules
+
+No marker. Density is not checked and the SRAMs are black boxes, as in the
+earlier releases.
 
 Not run yet
 -----------

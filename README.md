@@ -240,7 +240,7 @@ targets of its own:
 | Scan and test | 16 chains within 2%, ordered by the new placement, lockups, gates open in shift; shift, reset, MBIST at 160 MHz and scan write-then-read on the final netlist with and without delays; MBIST under 40,000 cycles | 446 to 447 flops, each chain on a stretch of the core; every run passes | `make v5_0-netsim v5_0-sdf-sim` | closed |
 | Equivalence | full proof, fails on a bad netlist and on 4.0's IDCODE | 4,346 compare points proved; fails with the access gate tied open, and on the RTL with 4.0's IDCODE at `u_tap.data_shift[12]`, `[28]` and `[29]` | `make v5_0-equivalence v5_0-equivalence-gate-bad v5_0-equivalence-bad`, sign-off run 27 equiv | closed |
 | Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v5_0-correlate-extraction` | closed |
-| DRC with the kit's extra rules | no marker, with its own `--out` | started at the same time as run 27 and still running when these figures were committed, so no result is recorded | `signoff run signoff/xpic_5_0_extra_rules.toml --only drc` | open |
+| DRC with the kit's extra rules | no marker, with its own `--out` | 0 markers from 862 rules on the GDS of run 27's layout, density not checked | `signoff run signoff/xpic_5_0_extra_rules.toml --only drc`, runs/release_5_0.rst | closed |
 | Hand-off views equal to a rebuild | every kept view, the LEF with the portrait outline | 11 of 11 in `handoff_5_0/` | sign-off run 27, rebuilt | closed |
 | Clean-clone `make signoff` of six releases, `--release` on 5.0 | SIGNOFF PASS for each | not run yet | | open |
 
