@@ -248,8 +248,11 @@ Open items and known weaknesses
 -------------------------------
 
 - ``make signoff`` from a clean clone, which rebuilds and signs off all
-  six releases, and the sign-off's ``--release`` run on 5.0 have not run
-  yet; they are the next runs, and the README says so.
+  six releases, has not completed: run 29 signed off 1.0 and 1.1 and was
+  stopped in 2.0, since the six releases take over six hours on the machine
+  of that run, and the sign-off's ``--release`` run on 5.0 passed in the
+  working build (run 30) but not yet in a clean clone (runs/release_5_0.rst).
+  So 5.0 is not yet released.
 - The SRAM read paths keep the least slack, and they rest on the SRAMs'
   lead: a first routing at 0.2 ns of lead missed by 0.016 ns. The lead of
   0.25 ns leaves the skew at the figure below, against 0.6 ns.

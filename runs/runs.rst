@@ -369,3 +369,30 @@ are at 6.25 ns.
      - 0
      - 0
      - 912,213
+   * - release 5.0 run 28, ``make signoff`` from empty, six releases
+     - d92e1ff
+     - stopped in 1.0's own checks: the bad-RTL equivalence check asked for all eight ``chan_freeze`` bits, of which eqcheck's report lists one
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 5.0 run 29, ``make signoff`` from empty, six releases
+     - 570ed61
+     - 1.0 and 1.1 SIGNOFF PASS (4,806 s and 3,826 s); stopped in 2.0's timed simulations, since six releases take over six hours on this machine
+     - +0.387 (1.1)
+     - 0
+     - +0.078 (1.1)
+     - 0
+     - 0
+     - 963,890 (1.1)
+   * - release 5.0 run 30, ``--release``, working build
+     - 084f40b
+     - release bars of 5.0 on run 27's layout, SIGNOFF PASS, 32 checks, 2,809 s
+     - +0.153
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 912,213

@@ -35,9 +35,13 @@ of 84b3208), Release 4.0 (figures at commit 6d9943c, layout inputs those of
 25e4098), Release 3.0 (commit 26aeb5a, build inputs those of fa42892),
 Release 2.0 (commit 91f87e9), Release 1.1 (commit 997b3c6) and Release 1.0
 (commit debbc64).** Releases 1.0 to 4.0 are signed off and released. Release
-5.0 gives SIGNOFF PASS in the working build; its clean-clone `make signoff`
-with the other five releases and the sign-off's `--release` run have not
-run yet, so it is not yet released, and they are the next runs.
+5.0 gives SIGNOFF PASS in the working build (run 27), and its `--release`
+run passed there too (run 30: SIGNOFF PASS, 32 checks, the figures of run 27). Its clean-clone `make signoff`
+with the other five releases has not completed: run 29 signed off 1.0 and
+1.1 from a clean clone and was stopped in 2.0, because the six releases take
+over six hours on the machine of that run. So 5.0 is not yet released, and
+that run, with `--release` after it in the same clone, is the next one
+(runs/release_5_0.rst).
 
 Release 5.0 is the portrait part for the processor's row floorplan: release
 4.0's function at 160 MHz, IDCODE `0x60001001`, in a core of 1,738.56 x
@@ -242,7 +246,7 @@ targets of its own:
 | Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v5_0-correlate-extraction` | closed |
 | DRC with the kit's extra rules | no marker, with its own `--out` | 0 markers from 862 rules on the GDS of run 27's layout, density not checked | `signoff run signoff/xpic_5_0_extra_rules.toml --only drc`, runs/release_5_0.rst | closed |
 | Hand-off views equal to a rebuild | every kept view, the LEF with the portrait outline | 11 of 11 in `handoff_5_0/` | sign-off run 27, rebuilt | closed |
-| Clean-clone `make signoff` of six releases, `--release` on 5.0 | SIGNOFF PASS for each | not run yet | | open |
+| Clean-clone `make signoff` of six releases, `--release` on 5.0 | SIGNOFF PASS for each | `--release`: SIGNOFF PASS in the working build, not in a clean clone; clean clone: 1.0 and 1.1 SIGNOFF PASS, stopped in 2.0 (six releases take over six hours on this machine) | runs 29 and 30, runs/release_5_0.rst | open |
 
 ## Using the repository
 
@@ -310,11 +314,13 @@ calls it from `.ci/run`.
 A stage is redone only when the content of its inputs changes. Build
 products go to `build/`, which is never committed. The runs repeat exactly
 at the fixed eight threads. A full `make signoff` now rebuilds and signs off
-all five releases: in the latest clean-clone run (run 25, commit 50e20b0,
-runs/release_4_0.rst) it took 8,329 s (139 minutes) at eight threads, with
-1,632 s for 1.0 (its synthesis and layout included), 1,129 s for 1.1,
-1,672 s for 2.0, 1,946 s for 3.0 and 1,950 s for 4.0, while another
-four-thread run shared the machine for most of it. Earlier clean-clone runs
+all six releases. The last complete clean-clone run covered five (run 25,
+commit 50e20b0, runs/release_4_0.rst): it took 8,329 s (139 minutes) at
+eight threads, with 1,632 s for 1.0 (its synthesis and layout included),
+1,129 s for 1.1, 1,672 s for 2.0, 1,946 s for 3.0 and 1,950 s for 4.0, while
+another four-thread run shared the machine for most of it. Run 29 (commit
+570ed61, runs/release_5_0.rst), on a slower machine, took 4,806 s for 1.0
+and 3,826 s for 1.1 and was stopped in 2.0. Earlier clean-clone runs
 of fewer releases are in the release run records of 1.0 to 3.0.
 
 ## Hand-off set
@@ -480,9 +486,11 @@ stay listed:
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
-- Release 5.0 has not yet had its clean-clone `make signoff` with the
-  other five releases, nor the sign-off's `--release` run, so it is signed
-  off in the working build only. Its SRAM read paths rest on the SRAMs'
+- Release 5.0 has not yet had a complete clean-clone `make signoff` with
+  the other five releases, so it is signed off in the working build only,
+  where `--release` passed (run 30). Run 29 signed off 1.0 and 1.1 from a
+  clean clone in 4,806 s and 3,826 s, about three times run 25's times, and
+  was stopped in 2.0; at that pace the six releases take over six hours. Its SRAM read paths rest on the SRAMs'
   0.25 ns lead, its tap delays in the tree script were measured on its own
   tree, and its flow-control and bus pins lie up to 1.9 mm from their
   registers at placement, within their budgets (doc/release_5_0.rst).
