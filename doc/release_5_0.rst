@@ -226,7 +226,7 @@ Clock tree     12.96   13.03   -0.07
 Clock gates     0.30    0.30    0.00
 Logic          16.12   19.01   -2.89
 Spares          0.69    0.58   +0.11
-Total          99.76  102.62   -2.86
+Total          99.76   102.62  -2.86
 =============  ======  ======  ======
 
 The logic draws 2.89 mW less, on 5% less wire (4.38 m against 4.62 m):
@@ -247,12 +247,14 @@ edge, the supply taps and the slot that the part fits.
 Open items and known weaknesses
 -------------------------------
 
-- ``make signoff`` from a clean clone, which rebuilds and signs off all
-  six releases, has not completed: run 29 signed off 1.0 and 1.1 and was
-  stopped in 2.0, since the six releases take over six hours on the machine
-  of that run, and the sign-off's ``--release`` run on 5.0 passed in the
-  working build (run 30) but not yet in a clean clone (runs/release_5_0.rst).
-  So 5.0 is not yet released.
+- One clean clone of commit 570ed61 rebuilt and signed off all six
+  releases (runs 29 and 31) and passed the sign-off's ``--release`` run on
+  5.0 (run 32, runs/release_5_0.rst). The run was made in two parts, and
+  in the second the views and own checks of 3.0, 4.0 and 5.0 ran beside
+  the earlier releases' sign-offs, one whole sign-off at a time, because
+  the make file's order takes about eight hours on that machine. One
+  uninterrupted ``make signoff`` call of the six releases has not been
+  run.
 - The SRAM read paths keep the least slack, and they rest on the SRAMs'
   lead: a first routing at 0.2 ns of lead missed by 0.016 ns. The lead of
   0.25 ns leaves the skew at the figure below, against 0.6 ns.

@@ -93,8 +93,8 @@ where 1.1 took 1,129 s against 3,826 s here, and 1.1's sign-off alone took
 2,731 s, with its DRC deck about 23 minutes on one core. At that pace the six releases take
 over six hours, more than the time left, so run 29 was stopped at 07:17 UTC,
 in release 2.0's timed simulations, and the release run below was run in
-the working build instead. The clean-clone ``make signoff`` of all six
-releases stays open.
+the working build instead. The same clone, with its build folder as run 29
+left it, was carried on in run 31 below.
 
 Release run of 5.0 (run 30)
 ---------------------------
@@ -119,4 +119,96 @@ pending row; its figures equal run 27's::
     SIGNOFF PASS xpic_5_0: 32 passed; not applicable: levels, faults
 
 This is not the release run that 5.0 needs to be released, which follows a
-complete clean-clone ``make signoff`` in the same clone; that stays open.
+complete clean-clone ``make signoff`` in the same clone: run 32 below is
+that run.
+
+Clean-clone ``make signoff`` completed (run 31)
+-----------------------------------------------
+
+Run 31 carried run 29 on, in the same clone of commit 570ed61 beside the
+locked folder, with the build folder that run 29 had started empty and
+stopped in release 2.0, and with a new empty ``HOME``, from 08:18 UTC.
+Commit 570ed61 differs from the figures commits of this record in the run
+records and the README alone. ``make signoff`` runs each release's
+``vN_N-signoff`` target in turn, and each of those makes the release's
+views and own checks and then runs its whole sign-off. On this machine
+that order takes about eight hours, so run 31 ran the same targets and
+commands in another order: ``make v2_0-signoff`` went on from where run 29
+stopped, while two more ``make`` calls built the views and ran the own
+checks of 3.0 and then 4.0 and 5.0 (every prerequisite of their
+``vN_N-signoff`` targets), and each later whole sign-off was started with
+its target's own command, ``signoff run signoff/xpic_N_N.toml -j 8``, once
+its own checks had passed. One whole sign-off ran at a time. The MBIST
+power runs and the layout's extraction rounds, which are ``--only`` runs
+with their own ``--out``, ran beside them. The layout tools ran at the
+fixed eight threads throughout, so the layouts do not depend on the load.
+The log gives:
+
+=======  =======================  =================  ==========  ===  =====================
+Release  Sign-off verdict         Views, own checks  Sign-off    Run  Configuration
+=======  =======================  =================  ==========  ===  =====================
+1.0      SIGNOFF PASS, 31 passed  4,806 s in all     included    29   ``xpic.toml``
+1.1      SIGNOFF PASS, 32 passed  3,826 s in all     included    29   ``xpic_1_1.toml``
+2.0      SIGNOFF PASS, 32 passed  879 + 1,862 s      2,000 s     31   ``xpic_2_0.toml``
+3.0      SIGNOFF PASS, 32 passed  3,077 s            2,153 s     31   ``xpic_3_0.toml``
+4.0      SIGNOFF PASS, 32 passed  3,335 s            2,222 s     31   ``xpic_4_0.toml``
+5.0      SIGNOFF PASS, 32 passed  3,267 s            2,990 s     31   ``xpic_5_0.toml``
+=======  =======================  =================  ==========  ===  =====================
+
+2.0's views were built in run 29 (879 s) and its own checks ran again in
+run 31. The views and own checks of 3.0 and 4.0 ran beside 2.0's sign-off,
+and 5.0's beside those of 3.0 and 4.0. Run 31 took 11,268 s (3.1 hours)
+from its start to 5.0's verdict. The parts add up to about 30,400 s (8.4
+hours) on this machine, so one uninterrupted ``make signoff`` of the six
+releases, as the make file orders it, has not been run here.
+
+In each release's sign-off the rebuilt check held the committed views
+equal to the rebuild (11 of 11) and the record check held the figures
+within 2% of ``runs/signoff.csv`` (19 of 19). The figures of each verdict
+line::
+
+    SIGNOFF PASS xpic_2_0: cell_area_um2=9.1245e+05 power_mw=104.17 period_ns=7.353 setup_slack_ns=0.64131 hold_slack_ns=0.070983
+    SIGNOFF PASS xpic_3_0: cell_area_um2=8.8846e+05 power_mw=85.575 period_ns=7.353 setup_slack_ns=0.78774 hold_slack_ns=0.078635
+    SIGNOFF PASS xpic_4_0: cell_area_um2=9.1739e+05 power_mw=102.62 period_ns=6.25 setup_slack_ns=0.16996 hold_slack_ns=0.086129
+    SIGNOFF PASS xpic_5_0: cell_area_um2=9.1221e+05 power_mw=99.759 period_ns=6.25 setup_slack_ns=0.15332 hold_slack_ns=0.083494
+
+5.0's report in this clone::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  rebuilt      11 of 11 items passed, 3 s
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  frozen       1 of 1 items passed, 642 s
+    PASS  slack        72 of 72 items passed, 1099 s
+    PASS  ir           2 of 2 items passed, 2049 s
+    PASS  drc          3 of 3 items passed, 2987 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xpic_5_0: 32 passed; not applicable: levels, faults
+
+The 5.0 figures equal run 27's (setup +0.153 ns, hold +0.083 ns, 99.76 mW,
+912,213 um2), and 4.0's equal those of its release.
+
+Release run in the clean clone (run 32)
+---------------------------------------
+
+``signoff run signoff/xpic_5_0.toml --release -j 8 --out
+build/signoff/v5_0_release`` in the clone of runs 29 and 31, right after
+5.0's sign-off there, with nothing else running. It took 2,680 s and held
+every release bar, with no pending row; its figures equal run 27's::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  rebuilt      11 of 11 items passed, 2 s
+    PASS  gatesim      24 of 24 items passed, 1738 s
+    PASS  ir           2 of 2 items passed, 1986 s
+    PASS  mutants      2 of 2 items passed, 2227 s
+    PASS  lvs          12 of 12 items passed, 2389 s
+    PASS  drc          3 of 3 items passed, 2676 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xpic_5_0: 32 passed; not applicable: levels, faults
+
+The mutants check lists the same two survivors as run 30, in the gating
+cells' test inputs, which the gating unit test and its bad case kill
+(``make v5_0-gating-test v5_0-gating-test-bad``, passed in run 31). With
+this run 5.0 is released.
+

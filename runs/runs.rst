@@ -396,3 +396,21 @@ are at 6.25 ns.
      - 0
      - 0
      - 912,213
+   * - release 5.0 run 31, the clone of run 29 carried on
+     - 570ed61
+     - 2.0, 3.0, 4.0 and 5.0 SIGNOFF PASS, each rebuilt check 11 of 11 (sign-offs 2,000, 2,153, 2,222 and 2,990 s; later releases' views and own checks beside the earlier sign-offs)
+     - +0.153 (5.0)
+     - 0
+     - +0.083 (5.0)
+     - 0
+     - 0
+     - 912,213 (5.0)
+   * - release 5.0 run 32, ``--release``, the clean clone of runs 29 and 31
+     - 570ed61
+     - release bars of 5.0, SIGNOFF PASS, 32 checks, 2,680 s
+     - +0.153
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 912,213

@@ -34,13 +34,14 @@ sign-off run 8, which release 1.1 keeps.
 of 84b3208), Release 4.0 (figures at commit 6d9943c, layout inputs those of
 25e4098), Release 3.0 (commit 26aeb5a, build inputs those of fa42892),
 Release 2.0 (commit 91f87e9), Release 1.1 (commit 997b3c6) and Release 1.0
-(commit debbc64).** Releases 1.0 to 4.0 are signed off and released. Release
-5.0 gives SIGNOFF PASS in the working build (run 27), and its `--release`
-run passed there too (run 30: SIGNOFF PASS, 32 checks, the figures of run 27). Its clean-clone `make signoff`
-with the other five releases has not completed: run 29 signed off 1.0 and
-1.1 from a clean clone and was stopped in 2.0, because the six releases take
-over six hours on the machine of that run. So 5.0 is not yet released, and
-that run, with `--release` after it in the same clone, is the next one
+(commit debbc64).** All six are signed off and released. One clean clone
+of commit 570ed61, whose build folder started empty, rebuilt and signed off
+all six releases, each with its views equal to the committed ones (runs 29
+and 31), and the sign-off's `--release` run on 5.0 passed in that clone (run
+32: SIGNOFF PASS, 32 checks, the figures of run 27). The clone's run was
+made in two parts, and in the second the later releases' views and own
+checks ran beside the earlier ones' sign-offs, one whole sign-off at a time,
+since the make file's order takes about eight hours on that machine
 (runs/release_5_0.rst).
 
 Release 5.0 is the portrait part for the processor's row floorplan: release
@@ -246,7 +247,7 @@ targets of its own:
 | Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v5_0-correlate-extraction` | closed |
 | DRC with the kit's extra rules | no marker, with its own `--out` | 0 markers from 862 rules on the GDS of run 27's layout, density not checked | `signoff run signoff/xpic_5_0_extra_rules.toml --only drc`, runs/release_5_0.rst | closed |
 | Hand-off views equal to a rebuild | every kept view, the LEF with the portrait outline | 11 of 11 in `handoff_5_0/` | sign-off run 27, rebuilt | closed |
-| Clean-clone `make signoff` of six releases, `--release` on 5.0 | SIGNOFF PASS for each | `--release`: SIGNOFF PASS in the working build, not in a clean clone; clean clone: 1.0 and 1.1 SIGNOFF PASS, stopped in 2.0 (six releases take over six hours on this machine) | runs 29 and 30, runs/release_5_0.rst | open |
+| Clean-clone `make signoff` of six releases, `--release` on 5.0 | SIGNOFF PASS for each | SIGNOFF PASS for 1.0 to 5.0 in one clean clone, each rebuilt check 11 of 11; `--release` on 5.0 SIGNOFF PASS in that clone; the run made in two parts and partly side by side, not as one `make signoff` call | runs 29, 31 and 32, runs/release_5_0.rst | closed |
 
 ## Using the repository
 
@@ -318,9 +319,14 @@ all six releases. The last complete clean-clone run covered five (run 25,
 commit 50e20b0, runs/release_4_0.rst): it took 8,329 s (139 minutes) at
 eight threads, with 1,632 s for 1.0 (its synthesis and layout included),
 1,129 s for 1.1, 1,672 s for 2.0, 1,946 s for 3.0 and 1,950 s for 4.0, while
-another four-thread run shared the machine for most of it. Run 29 (commit
-570ed61, runs/release_5_0.rst), on a slower machine, took 4,806 s for 1.0
-and 3,826 s for 1.1 and was stopped in 2.0. Earlier clean-clone runs
+another four-thread run shared the machine for most of it. The clean clone
+of commit 570ed61 (runs 29 and 31, runs/release_5_0.rst), on a machine
+about three times slower, took 4,806 s for 1.0 and 3,826 s for 1.1, each
+with its views, own checks and sign-off; for 2.0 to 5.0 the sign-offs took
+2,000, 2,153, 2,222 and 2,990 s and the views and own checks 2,741 to
+3,335 s each, run beside the sign-off before. Run one after another, the
+parts add up to about 8.4 hours there; run 31 took 3.1 hours for 2.0 to 5.0
+with the overlap, and the `--release` run on 5.0 2,680 s. Earlier clean-clone runs
 of fewer releases are in the release run records of 1.0 to 3.0.
 
 ## Hand-off set
@@ -486,11 +492,12 @@ stay listed:
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
-- Release 5.0 has not yet had a complete clean-clone `make signoff` with
-  the other five releases, so it is signed off in the working build only,
-  where `--release` passed (run 30). Run 29 signed off 1.0 and 1.1 from a
-  clean clone in 4,806 s and 3,826 s, about three times run 25's times, and
-  was stopped in 2.0; at that pace the six releases take over six hours. Its SRAM read paths rest on the SRAMs'
+- The six releases' clean-clone rebuild was made in two parts, in the
+  same clone and build folder, and its second part ran the make file's
+  targets and sign-off commands with the later releases' views and own
+  checks beside the earlier sign-offs. One uninterrupted `make signoff`
+  call of all six releases has not been run since 5.0 was added; on the
+  machine of runs 29 and 31 it would take about eight hours. Release 5.0's SRAM read paths rest on the SRAMs'
   0.25 ns lead, its tap delays in the tree script were measured on its own
   tree, and its flow-control and bus pins lie up to 1.9 mm from their
   registers at placement, within their budgets (doc/release_5_0.rst).
