@@ -9,8 +9,8 @@ set_input_delay {*}$outside -min 0.0 $stream_inputs
 set_output_delay {*}$outside -max 3.3 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
-# AHB on fabric_clk
-set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+# AHB on fabric_clk, with fabric_rst_n, the bus's HRESETn, whose release the fabric launches on fabric_clk
+set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready fabric_rst_n}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
 set outside [at_mean_arrival fabric_clk]
 set_input_delay {*}$outside -max 11.0 $bus_inputs

@@ -137,7 +137,8 @@ and its insertion and skew are 2.293 ns and 0.535 ns at the slow corner
 (sign-off run 24). Each SRAM is clocked from a tap of its own about 0.3 ns
 ahead of its read registers, and an SRAM pin is the earliest sink.
 ``fabric_clk`` and ``tap_tck`` keep their rates. Its constraints bound
-every crossing and reset path to one core period, 6.25 ns.
+every crossing and the paths of ``core_rst_n`` and ``tap_trst_n`` to one
+core period, 6.25 ns.
 
 The three clocks are asynchronous to each other. ``core_rst_n`` and
 ``tap_trst_n`` may be asserted at any time. Hold ``tap_tms`` high while
@@ -145,8 +146,9 @@ The three clocks are asynchronous to each other. ``core_rst_n`` and
 stop at any phase. With ``tap_tms`` low, a rising edge of ``tap_tck`` within
 the recovery and removal window of the release can leave the TAP with any
 instruction, ``SCAN_MODE`` included. ``fabric_rst_n`` must be released
-synchronously to ``fabric_clk``, as AHB requires, because the bus slave takes
-a transfer in the first cycle after release.
+synchronously to ``fabric_clk``, as AHB requires, within the bus input
+budget (Port budgets), because the bus slave takes a transfer in the first
+cycle after release.
 
 Warm restart
 ------------
@@ -204,6 +206,9 @@ Port budgets
    * - ``ahb_*``
      - 11 ns
      - 11 ns
+   * - ``fabric_rst_n``
+     - 11 ns against ``fabric_clk``
+     - 
    * - ``tap_*``, and every port in shift mode
      - 40% of the clock period
      - 40% of the clock period
@@ -214,6 +219,16 @@ leaves 3.35 ns to the block and an output 2.95 ns; the block meets them with
 +0.816 ns and +1.253 ns at slow.
 Every port is driven by or drives an ``sg13g2_buf_4`` with 20 fF of load in
 the block's constraints.
+
+``fabric_rst_n`` clears the bus slave's registers without a synchronizer, so
+all of them must leave reset on the same ``fabric_clk`` edge. The block's
+constraints give its release the bus input delay against ``fabric_clk`` in the
+functional and MBIST modes, so the recovery and removal checks of every bus
+slave register that it clears are timed. Your chip's timing must keep these
+recovery and removal checks. Do not bound ``fabric_rst_n`` as an asynchronous
+reset or cut its hold checks at the block's bus registers. Its path into the
+core domain's reset synchronizer is a crossing, bounded to 11 ns plus one
+core period, with no hold check.
 
 Test
 ----
@@ -283,10 +298,20 @@ use.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout, and the repository
-keeps those that are small enough under ``handoff/``. Each begins with a line
-that says it was generated. The sign-off compares each kept view with the one
-just built.
+``make v5_0-views`` builds every view of release 5.0 from a clean checkout,
+and ``make v4_0-views`` those of release 4.0. The repository keeps those that
+are small enough under ``handoff_5_0/`` and ``handoff_4_0/``. Each begins with
+a line that says it was generated. The sign-off compares each kept view with
+the one just built. The table names the files of release 5.0, and release
+4.0's have the same names.
+
+The views of releases 1.0 to 3.0 (``handoff/``, ``handoff_1_1/``,
+``handoff_2_0/`` and ``handoff_3_0/``) build at commit d2bd1c7, and the
+current make file no longer builds them. Their constraints bound
+``fabric_rst_n`` as an asynchronous reset and do not time its release against
+``fabric_clk``. If you use one of them, give ``fabric_rst_n`` the bus input
+delay against ``fabric_clk`` in your own timing, as release 5.0's
+constraints do.
 
 .. list-table::
    :header-rows: 1
@@ -295,27 +320,27 @@ just built.
      - File
    * - Abstract (LEF), every layer from Metal1 to TopMetal1 blocked, the
        supply pins as their TopMetal1 shapes without the grid's vias
-     - ``handoff/xpic.lef``
+     - ``handoff_5_0/xpic.lef``
    * - Timing at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C), each written in a session of its own
-     - ``handoff/xpic_slow.lib``, ``xpic_typ.lib``, ``xpic_fast.lib``
+     - ``handoff_5_0/xpic_slow.lib``, ``xpic_typ.lib``, ``xpic_fast.lib``
    * - Constraints of each mode
-     - ``handoff/xpic_func.sdc``, ``xpic_shift.sdc``, ``xpic_capture.sdc``,
+     - ``handoff_5_0/xpic_func.sdc``, ``xpic_shift.sdc``, ``xpic_capture.sdc``,
        ``xpic_mbist.sdc``
    * - Chain description with the test set-up
-     - ``handoff/xpic_chains.txt``
+     - ``handoff_5_0/xpic_chains.txt``
    * - Spare cells with their masters and locations
-     - ``handoff/xpic_spares.txt``
+     - ``handoff_5_0/xpic_spares.txt``
    * - Register map
      - ``doc/registers.toml``, from which the interface specification's table
        and the testbench's register package are checked
    * - SHA-256 of the GDS, the final netlist and the parasitics of each corner
-     - ``handoff/checksums.sha256``
+     - ``handoff_5_0/checksums.sha256``
 
 The GDS, the netlist and the parasitics are not kept in the repository. They
-are build products, and ``make views`` writes them to ``build/gds/xpic.gds``,
-``build/final/xpic.v`` and ``build/final/xpic_slow.spef``, ``xpic.spef`` and
-``xpic_fast.spef``. The GDS carries no timestamps, so a rebuild gives the
+are build products, and ``make v5_0-views`` writes them to
+``build/v5_0/gds/xpic.gds``, ``build/v5_0/final/xpic.v`` and
+``build/v5_0/final/xpic_slow.spef``, ``xpic.spef`` and ``xpic_fast.spef``. The GDS carries no timestamps, so a rebuild gives the
 same file, and its checksum and those of the netlist and parasitics (each
 SPEF without its date line) must equal the kept ones.
 

@@ -1,5 +1,8 @@
 # Release 1.1: metal-only ECO on the routed database of release 1.0
 
+# The make file no longer includes this file. The release builds and signs off at commit d2bd1c7, with
+# constraints that bound fabric_rst_n as an asynchronous reset.
+
 V11 := build/v1_1
 ECO_PATCHES := eco/rtl_1_1.patch eco/bench_1_1.patch
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))

@@ -1,5 +1,8 @@
 # Release 2.0: release 1.1's function on a new layout in release 1.0's outline, with less cell area
 
+# The make file no longer includes this file. The release builds and signs off at commit d2bd1c7, with
+# constraints that bound fabric_rst_n as an asynchronous reset.
+
 V20 := build/v2_0
 V20_PATCHES := eco/rtl_1_1.patch eco/bench_1_1.patch eco/rtl_2_0.patch eco/bench_2_0.patch
 V20_RTL = $(sort $(wildcard $(V20)/src/rtl/*.sv))

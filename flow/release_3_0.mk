@@ -1,5 +1,8 @@
 # Release 3.0: release 2.0's function with clock gates, on a new layout in release 1.0's outline
 
+# The make file no longer includes this file. The release builds and signs off at commit d2bd1c7, with
+# constraints that bound fabric_rst_n as an asynchronous reset.
+
 V30 := build/v3_0
 V30_PATCHES := eco/rtl_1_1.patch eco/bench_1_1.patch eco/rtl_2_0.patch eco/bench_2_0.patch eco/rtl_3_0.patch \
     eco/bench_3_0.patch

@@ -6,12 +6,22 @@ V40_PATCHES := eco/rtl_1_1.patch eco/bench_1_1.patch eco/rtl_2_0.patch eco/bench
 V40_RTL = $(sort $(wildcard $(V40)/src/rtl/*.sv))
 V40_SDC := $(sort $(wildcard constraints/v4_0/*.sdc)) $(SDC)
 
-# Synthesis and the layout stages run in a work folder whose build/ is release 4.0's, so that the scripts
-# of the earlier releases serve unchanged where 4.0 keeps them. Its constraints/ holds release 4.0's
+# Constraints as the layouts of releases 4.0 and 5.0 were built: the port budgets and reset bounds of
+# constraints/v4_0/as_built in place of the current ones, which time the release of fabric_rst_n. Synthesis
+# and the layout stages up to the repair rounds read them, so that both layouts rebuild as they were
+# signed off. The final stage, the views, the own checks and the sign-off read the current ones.
+V40_AS_BUILT_SDC := $(sort $(wildcard constraints/v4_0/as_built/*.sdc))
+V40_LAYOUT_SDC := $(filter-out constraints/ports.sdc constraints/resets.sdc constraints/v4_0/resets.sdc,$(V40_SDC)) \
+    $(V40_AS_BUILT_SDC)
+
+# Synthesis, the layout stages, the final stage and the checks run in work folders whose build/ is release
+# 4.0's, so that the scripts of the earlier releases serve unchanged where 4.0 keeps them. Its constraints/ holds release 4.0's
 # constraints at 6.25 ns under the names of release 1.0's, and release 1.0's where 4.0 keeps them, so that
 # a script that reads constraints/func.sdc reads 4.0's. Its other folders lead back to the checkout.
 V40_ROOT := $(V40)/root
 V40_LAYOUT = (cd $(V40_ROOT) && $(3) $(call BACKEND_LAYOUT,$(1),$(2)))
+V40_LAYOUT_ROOT := $(V40)/layout_root
+V40_LAYOUT_AS_BUILT = (cd $(V40_LAYOUT_ROOT) && $(3) $(call BACKEND_LAYOUT,$(1),$(2)))
 V40_STAGE_TCL := flow/design.tcl $(BACKEND_TCL)
 
 .PHONY: v4_0-sources v4_0-synth v4_0-root v4_0-dplace v4_0-route v4_0-final v4_0-views v4_0-handoff
@@ -34,7 +44,7 @@ $(V40)/design.json: $(STAMPS)/v4_0_sources
 	@sed -e 's|"rtl/|"$(V40)/src/rtl/|; s|"tb/|"$(V40)/src/tb/|' $(V40)/src/design.json > $@
 	@echo "v4_0-sources: patched copies in $(V40)/src"
 
-# Work folder of synthesis and the layout stages. Its constraints are copies, made afresh each time,
+# Work folder of the final stage and the checks. Its constraints are copies, made afresh each time,
 # because synthesis reads an SDC file only below the SDC's own folder and follows no link out of it.
 $(V40_ROOT)/build: $(V40_SDC) FORCE
 	@mkdir -p $(V40_ROOT)/constraints/v4_0
@@ -43,24 +53,35 @@ $(V40_ROOT)/build: $(V40_SDC) FORCE
 	@cp constraints/v4_0/*.sdc $(V40_ROOT)/constraints/v4_0/
 	@ln -sfn .. $@
 
+# Work folder of synthesis and the layout stages up to the repair rounds, with the constraints as built
+$(V40_LAYOUT_ROOT)/build: $(V40_LAYOUT_SDC) FORCE
+	@mkdir -p $(V40_LAYOUT_ROOT)/constraints/v4_0
+	@for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(V40_LAYOUT_ROOT)/$$folder; done
+	@cp constraints/*.sdc $(V40_LAYOUT_ROOT)/constraints/ && cp constraints/v4_0/*.sdc $(V40_LAYOUT_ROOT)/constraints/
+	@cp constraints/v4_0/*.sdc $(V40_LAYOUT_ROOT)/constraints/v4_0/
+	@cp constraints/v4_0/as_built/ports.sdc $(V40_LAYOUT_ROOT)/constraints/ports.sdc
+	@cp constraints/v4_0/as_built/resets.sdc $(V40_LAYOUT_ROOT)/constraints/resets.sdc
+	@cp constraints/v4_0/as_built/resets.sdc $(V40_LAYOUT_ROOT)/constraints/v4_0/resets.sdc
+	@ln -sfn .. $@
+
 # Synthesis of the patched RTL with the script and settings of release 1.0, in the work folder, so that
 # it reads the constraints at 6.25 ns
-$(STAMPS)/v4_0_synth: $(V40)/design.json $(V40_PATCHES) tools/synth.tcl tools/tools.mk $(V40_SDC) FORCE
+$(STAMPS)/v4_0_synth: $(V40)/design.json $(V40_PATCHES) tools/synth.tcl tools/tools.mk $(V40_LAYOUT_SDC) FORCE
 	$(stamp)
-$(V40)/synth/xpic.v: $(STAMPS)/v4_0_synth | $(V40_ROOT)/build
+$(V40)/synth/xpic.v: $(STAMPS)/v4_0_synth | $(V40_LAYOUT_ROOT)/build
 	@rm -rf $(V40)/synth && mkdir -p $(V40)/synth
-	$(call timed,v4_0-synth,(cd $(V40_ROOT) && $(call SYNTHESIS,build/synth,$(abspath $(V40_RTL)))),$(V40)/synth/synth.log)
+	$(call timed,v4_0-synth,(cd $(V40_LAYOUT_ROOT) && $(call SYNTHESIS,build/synth,$(abspath $(V40_RTL)))),$(V40)/synth/synth.log)
 
 # Layout stages: a stage's script, its input stage and the script's own inputs. Power grid, scan swap,
 # stitching, ECO and final stage are release 1.0's scripts, floorplan, placement, detailed placement and
 # routing release 2.0's, the spare mix release 3.0's. The clock tree stage runs release 3.0's tree script
 # and then moves the SRAMs' clock pins to taps on the trunk (flow/v4_0/cts.tcl).
 define v4_0_stage
-$(STAMPS)/v4_0_$(1): $(2) $(3) $(V40_STAGE_TCL) $(V40_SDC) FORCE
+$(STAMPS)/v4_0_$(1): $(2) $(3) $(V40_STAGE_TCL) $(V40_LAYOUT_SDC) FORCE
 	$$(stamp)
-$(V40)/$(1)/xpic.odb: $(STAMPS)/v4_0_$(1) | $(V40_ROOT)/build
+$(V40)/$(1)/xpic.odb: $(STAMPS)/v4_0_$(1) | $(V40_LAYOUT_ROOT)/build
 	@mkdir -p $(V40)/$(1)
-	$$(call timed,v4_0-$(1),$$(call V40_LAYOUT,$(firstword $(3)),build/$(1)/$(1).log,$(V40_SETTINGS_$(1))),$(V40)/$(1)/$(1).log)
+	$$(call timed,v4_0-$(1),$$(call V40_LAYOUT_AS_BUILT,$(firstword $(3)),build/$(1)/$(1).log,$(V40_SETTINGS_$(1))),$(V40)/$(1)/$(1).log)
 endef
 # Settings of a stage where 4.0, as 3.0, differs from 2.0: the spare clusters' mix, read by 2.0's spare script
 V40_SETTINGS_dplace := SPARE_MIX=flow/v3_0/spare_mix.tcl
@@ -79,16 +100,16 @@ $(eval $(call v4_0_stage,route,$(V40)/cts/xpic.odb,flow/v2_0/route.tcl))
 
 # Repair rounds on the routed layout, as in release 1.0, each timed with the sign-off's extraction of
 # the layout before it
-$(STAMPS)/v4_0_eco: $(V40)/route/xpic.odb flow/eco.tcl signoff/xpic_4_0.toml $(V40_STAGE_TCL) $(V40_SDC) FORCE
+$(STAMPS)/v4_0_eco: $(V40)/route/xpic.odb flow/eco.tcl signoff/xpic_4_0.toml $(V40_STAGE_TCL) $(V40_LAYOUT_SDC) FORCE
 	$(stamp)
-$(V40)/eco/xpic.odb: $(STAMPS)/v4_0_eco
+$(V40)/eco/xpic.odb: $(STAMPS)/v4_0_eco | $(V40_LAYOUT_ROOT)/build
 	@rm -rf $(V40)/eco $(V40)/signoff/eco_* && mkdir -p $(V40)/eco
 	@input=route; for round in 1 2 3 4; do \
 	    echo "v4_0-eco: sign-off extraction of $$input"; \
 	    signoff run signoff/xpic_4_0.toml --only parasitics -D layout=$$input --out $(V40)/signoff/eco_$$round -j $(THREADS) \
 	        > $(V40)/eco/parasitics_$$round.log 2>&1 || { tail -5 $(V40)/eco/parasitics_$$round.log; exit 1; }; \
 	    if [ $$round -eq 4 ]; then echo "v4_0-eco: still missing after three rounds, see $(V40)/signoff/eco_4"; break; fi; \
-	    $(call V40_LAYOUT,flow/eco.tcl,build/eco/round_$$round.log,ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=eco/round_$$round \
+	    $(call V40_LAYOUT_AS_BUILT,flow/eco.tcl,build/eco/round_$$round.log,ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=eco/round_$$round \
 	        SIGNOFF_PARASITICS=build/signoff/eco_$$round/parasitics) || { tail -30 $(V40)/eco/round_$$round.log; exit 1; }; \
 	    grep -E "^ECO round" $(V40)/eco/round_$$round.log; \
 	    input=eco/round_$$round; \
@@ -109,7 +130,7 @@ v4_0-views: $(V40_VIEWS) $(V40_HANDOFF_BUILT)
 # replaces the layout tool's own before the Liberty views are written
 $(STAMPS)/v4_0_final: $(V40)/eco/xpic.odb flow/final.tcl flow/extract.tcl $(V40_STAGE_TCL) $(V40_SDC) FORCE
 	$(stamp)
-$(V40)/final/xpic.odb: $(STAMPS)/v4_0_final
+$(V40)/final/xpic.odb: $(STAMPS)/v4_0_final | $(V40_ROOT)/build
 	@mkdir -p $(V40)/final
 	$(call timed,v4_0-final,$(call V40_LAYOUT,flow/final.tcl,build/final/final.log),$(V40)/final/final.log)
 	$(call timed,v4_0-extract,DEF=$(V40)/final/xpic.def SPEF=$(V40)/final/xpic.spef openroad -no_splash -exit flow/extract.tcl \
@@ -122,7 +143,7 @@ $(foreach mode,$(MODES),$(V40)/final/xpic_$(mode).sdc): $(V40)/final/xpic.odb
 $(STAMPS)/v4_0_liberty: $(V40)/final/xpic.odb $(V40)/final/xpic.spef $(V40)/final/xpic_slow.spef $(V40)/final/xpic_fast.spef \
     flow/final.tcl $(V40_STAGE_TCL) $(V40_SDC) FORCE
 	$(stamp)
-$(V40)/final/xpic_%.lib: $(STAMPS)/v4_0_liberty
+$(V40)/final/xpic_%.lib: $(STAMPS)/v4_0_liberty | $(V40_ROOT)/build
 	$(call timed,v4_0-liberty-$*,$(call V40_LAYOUT,flow/final.tcl,build/final/liberty_$*.log,CORNER=$*),$(V40)/final/liberty_$*.log)
 
 # Chain description and spare cells, as the stitching and detailed placement wrote them
@@ -202,12 +223,30 @@ v4_0-equivalence-bad: $(V40)/final/xpic.odb $(V40)/synth/xpic.v v4_0-bad-rtl
 	$(call equivalence_final_run,$(V40_BAD_DIR),$@)
 	$(call equivalence_final_must_fail,$(V40_BAD_DIR),$@,u_tap.data_shift[28])
 
+# The release of fabric_rst_n, timed against fabric_clk at every bus slave register that it clears, in the
+# functional and MBIST modes, and the same check failing with the constraints as the layout was built, which
+# bound it as an asynchronous reset
+.PHONY: v4_0-reset-release v4_0-reset-release-bad
+v4_0-reset-release: $(V40)/final/xpic.odb $(V40)/final/xpic_slow.spef | $(V40_ROOT)/build
+	@mkdir -p $(V40)/checks
+	@status=0; for mode in func mbist; do \
+	    (cd $(V40_ROOT) && MODE=$$mode $(call BACKEND_LAYOUT,flow/check_reset_release.tcl,build/checks/reset_release_$$mode.log)) || status=1; \
+	    grep -E "^(CHECK|PASS|FAIL|Registers|Worst)" $(V40)/checks/reset_release_$$mode.log | head -8; \
+	done; exit $$status
+v4_0-reset-release-bad: $(V40)/final/xpic.odb $(V40)/final/xpic_slow.spef | $(V40_LAYOUT_ROOT)/build
+	@mkdir -p $(V40)/checks_bad
+	@if (cd $(V40_LAYOUT_ROOT) && MODE=func $(call BACKEND_LAYOUT,flow/check_reset_release.tcl,build/checks_bad/reset_release.log)); then \
+	    grep -E "^(CHECK|PASS)" $(V40)/checks_bad/reset_release.log; echo "check_reset_release passed the constraints as built"; exit 1; \
+	fi
+	@grep -E "^(Registers|FAIL [0-9]+)" $(V40)/checks_bad/reset_release.log; \
+	    echo "check_reset_release failed with the constraints as built, as it must"
+
 # Power and IR drop over the MBIST run
 v4_0-mbist: $(V40_VIEWS)
 	signoff run signoff/xpic_4_0_mbist.toml --only power,ir --out $(V40)/signoff/mbist -j $(THREADS)
 
 # Sign-off of release 4.0, after its views, own checks, netlist simulations and equivalence proof
-v4_0-signoff: v4_0-views v4_0-backend-checks v4_0-spares-bad v4_0-netsim v4_0-sdf-sim v4_0-mbist v4_0-equivalence \
+v4_0-signoff: v4_0-views v4_0-backend-checks v4_0-reset-release v4_0-reset-release-bad v4_0-spares-bad v4_0-netsim v4_0-sdf-sim v4_0-mbist v4_0-equivalence \
     v4_0-equivalence-gate-bad v4_0-equivalence-bad v4_0-gating-test v4_0-gating-test-bad
 	signoff run signoff/xpic_4_0.toml -j $(THREADS)
 
@@ -253,7 +292,9 @@ v4_0-power:
 # and a release 4.0 layout after detailed placement with ideal clocks (or a later stage given as
 # V40_RECORD_STAGE, with V40_RECORD_TREE=1 and, once routed, its slow parasitics as V40_RECORD_SPEF, a path
 # in the work folder such as build/route/xpic_slow.spef), each mode at the slow corner. Release 3.0's layout is timed
-# in a work folder of its own whose build/ is 3.0's and whose constraints are 4.0's.
+# in a work folder of its own whose build/ is 3.0's and whose constraints are 4.0's. That layout builds at
+# commit d2bd1c7, whose make file includes release 3.0's.
+V30 ?= build/v3_0
 V40_RECORD := $(V40)/record
 V40_RECORD_ROOT := $(V40)/record_root
 V40_RECORD_STAGE ?= dplace

@@ -6,17 +6,22 @@ V50_TAG := $(notdir $(V50))
 V50_PATCHES := $(V40_PATCHES) eco/rtl_5_0.patch eco/bench_5_0.patch
 V50_RTL = $(sort $(wildcard $(V50)/src/rtl/*.sv))
 V50_SDC := $(sort $(wildcard constraints/v5_0/*.sdc)) $(V40_SDC)
+V50_LAYOUT_SDC := $(sort $(wildcard constraints/v5_0/*.sdc)) $(V40_LAYOUT_SDC)
 
 # The macro arrangement of the floorplan (staggered or turned) and the SRAM clock pins' lead on the
 # registers, in ns, which the expected latency before the tree and the tree stage's target both take
 V50_ARRANGEMENT ?= turned
 V50_SRAM_LEAD ?= 0.25
 
-# Synthesis and the layout stages run in a work folder whose build/ is release 5.0's. Its constraints/
-# holds release 4.0's under the names of release 1.0's, as 4.0's work folder does, and its functional,
-# capture and MBIST constraints also read the clock latency expected before the tree.
+# Synthesis, the layout stages, the final stage and the checks run in work folders whose build/ is
+# release 5.0's. Their constraints/ holds release 4.0's under the names of release 1.0's, as 4.0's work
+# folders do, and their functional, capture and MBIST constraints also read the clock latency expected
+# before the tree. Synthesis and the layout stages up to the repair rounds read the constraints as the
+# layout was built (V40_LAYOUT_SDC).
 V50_ROOT := $(V50)/root
 V50_LAYOUT = (cd $(V50_ROOT) && $(3) $(call BACKEND_LAYOUT,$(1),$(2)))
+V50_LAYOUT_ROOT := $(V50)/layout_root
+V50_LAYOUT_AS_BUILT = (cd $(V50_LAYOUT_ROOT) && $(3) $(call BACKEND_LAYOUT,$(1),$(2)))
 V50_STAGE_TCL := flow/design.tcl $(BACKEND_TCL)
 
 .PHONY: v5_0-sources v5_0-synth v5_0-root v5_0-dplace v5_0-route v5_0-final v5_0-views v5_0-handoff
@@ -38,16 +43,25 @@ $(V50)/design.json: $(STAMPS)/$(V50_TAG)_sources
 	@sed -e 's|"rtl/|"$(V50)/src/rtl/|; s|"tb/|"$(V50)/src/tb/|' $(V50)/src/design.json > $@
 	@echo "v5_0-sources: patched copies in $(V50)/src"
 
-# Work folder, with copies of the constraints made afresh each time
+# Work folders, with copies of the constraints made afresh each time
+# Arguments: work folder, 1 for the constraints as built
+define v5_0_root
+@mkdir -p $(1)/constraints/v4_0 $(1)/constraints/v5_0
+@for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(1)/$$folder; done
+@cp constraints/*.sdc $(1)/constraints/ && cp constraints/v4_0/*.sdc $(1)/constraints/
+@cp constraints/v4_0/*.sdc $(1)/constraints/v4_0/ && cp constraints/v5_0/*.sdc $(1)/constraints/v5_0/
+$(if $(filter 1,$(2)),@cp constraints/v4_0/as_built/ports.sdc $(1)/constraints/ports.sdc && \
+    cp constraints/v4_0/as_built/resets.sdc $(1)/constraints/resets.sdc && \
+    cp constraints/v4_0/as_built/resets.sdc $(1)/constraints/v4_0/resets.sdc)
+@for mode in func capture mbist; do \
+    printf '\n# Clock latency before the tree\nsource constraints/v5_0/expected_latency.sdc\n' >> $(1)/constraints/$$mode.sdc; \
+done
+@ln -sfn .. $(1)/build
+endef
 $(V50_ROOT)/build: $(V50_SDC) FORCE
-	@mkdir -p $(V50_ROOT)/constraints/v4_0 $(V50_ROOT)/constraints/v5_0
-	@for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(V50_ROOT)/$$folder; done
-	@cp constraints/*.sdc $(V50_ROOT)/constraints/ && cp constraints/v4_0/*.sdc $(V50_ROOT)/constraints/
-	@cp constraints/v4_0/*.sdc $(V50_ROOT)/constraints/v4_0/ && cp constraints/v5_0/*.sdc $(V50_ROOT)/constraints/v5_0/
-	@for mode in func capture mbist; do \
-	    printf '\n# Clock latency before the tree\nsource constraints/v5_0/expected_latency.sdc\n' >> $(V50_ROOT)/constraints/$$mode.sdc; \
-	done
-	@ln -sfn .. $@
+	$(call v5_0_root,$(V50_ROOT),0)
+$(V50_LAYOUT_ROOT)/build: $(V50_LAYOUT_SDC) FORCE
+	$(call v5_0_root,$(V50_LAYOUT_ROOT),1)
 
 # Expected latency before the tree, from release 4.0's routed tree, with the SRAM lead. Its output is
 # committed, so that release 5.0 does not wait for 4.0's layout.
@@ -60,20 +74,20 @@ v5_0-expected-latency: $(V40)/final/xpic.odb $(V40)/final/xpic_slow.spef | $(V40
 	@grep -E "pins, median|Wrote" $(V40)/checks/expected_latency.log
 
 # Synthesis of the patched RTL with release 1.0's script, in the work folder
-$(STAMPS)/$(V50_TAG)_synth: $(V50)/design.json $(V50_PATCHES) tools/synth.tcl tools/tools.mk $(V50_SDC) FORCE
+$(STAMPS)/$(V50_TAG)_synth: $(V50)/design.json $(V50_PATCHES) tools/synth.tcl tools/tools.mk $(V50_LAYOUT_SDC) FORCE
 	$(stamp)
-$(V50)/synth/xpic.v: $(STAMPS)/$(V50_TAG)_synth | $(V50_ROOT)/build
+$(V50)/synth/xpic.v: $(STAMPS)/$(V50_TAG)_synth | $(V50_LAYOUT_ROOT)/build
 	@rm -rf $(V50)/synth && mkdir -p $(V50)/synth
-	$(call timed,v5_0-synth,(cd $(V50_ROOT) && $(call SYNTHESIS,build/synth,$(abspath $(V50_RTL)))),$(V50)/synth/synth.log)
+	$(call timed,v5_0-synth,(cd $(V50_LAYOUT_ROOT) && $(call SYNTHESIS,build/synth,$(abspath $(V50_RTL)))),$(V50)/synth/synth.log)
 
 # Layout stages: a stage's script, its input stage and the script's own inputs, with the stage's settings
 define v5_0_stage
-$(STAMPS)/$(V50_TAG)_$(1): $(2) $(3) $(V50_STAGE_TCL) $(V50_SDC) FORCE
+$(STAMPS)/$(V50_TAG)_$(1): $(2) $(3) $(V50_STAGE_TCL) $(V50_LAYOUT_SDC) FORCE
 	@mkdir -p $(STAMPS) && { sha256sum $$(filter-out FORCE,$$^); echo "settings: $(V50_SETTINGS_$(1))"; } > $$@.new && \
 	    if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-$(V50)/$(1)/xpic.odb: $(STAMPS)/$(V50_TAG)_$(1) | $(V50_ROOT)/build
+$(V50)/$(1)/xpic.odb: $(STAMPS)/$(V50_TAG)_$(1) | $(V50_LAYOUT_ROOT)/build
 	@mkdir -p $(V50)/$(1)
-	$$(call timed,v5_0-$(1),$$(call V50_LAYOUT,$(firstword $(3)),build/$(1)/$(1).log,$(V50_SETTINGS_$(1))),$(V50)/$(1)/$(1).log)
+	$$(call timed,v5_0-$(1),$$(call V50_LAYOUT_AS_BUILT,$(firstword $(3)),build/$(1)/$(1).log,$(V50_SETTINGS_$(1))),$(V50)/$(1)/$(1).log)
 endef
 # Release 5.0's own floorplan, grid and tree, and its placement, detailed placement and spare sites, which
 # take turned channels, its stitching, which keeps each chain to a stretch of the core, and its routing,
@@ -98,6 +112,17 @@ v5_0-probe: $(V50)/dplace/xpic.odb | $(V50_ROOT)/build
 	@mkdir -p $(V50)/probe
 	$(call timed,v5_0-probe,$(call V50_LAYOUT,flow/v5_0/probe.tcl,build/probe/probe.log,STAGE=dplace),$(V50)/probe/probe.log)
 	@grep -E "^(Overflow|Global route WNS|\[INFO GRT-0018\]|Total  |  square)" $(V50)/probe/probe.log | head -9
+
+# Placed DEF for the early sign-off, and the equivalence of the stitched netlist with the patched RTL, which
+# CI runs
+.PHONY: v5_0-early v5_0-equivalence-stitched
+v5_0-early: $(V50)/stitch/xpic.odb | $(V50_ROOT)/build
+	@mkdir -p $(V50)/early
+	$(call V50_LAYOUT,flow/write_def.tcl,build/early/write_def.log)
+	@echo "v5_0-early: wrote $(V50)/early/xpic.def"
+v5_0-equivalence-stitched: $(V50)/stitch/xpic.odb $(V50)/synth/xpic.v
+	$(MAKE) equivalence-final EQUIVALENCE_DATABASE=$(V50)/stitch/xpic.odb EQUIVALENCE_RTL='$(V50)/src/rtl/*.sv' \
+	    EQUIVALENCE_STAGES=$(V50)/synth/stages EQUIVALENCE_DIR=build/equivalence_stitched_v5_0
 
 # Timing record of the placed layout at the slow corner, each mode, with the expected latency
 V50_RECORD := $(V50)/record
@@ -137,16 +162,16 @@ v5_0-ideal-record: $(V50)/dplace/xpic.odb | $(V50_IDEAL_ROOT)/build
 
 # Repair rounds on the routed layout, as in release 1.0, each timed with the sign-off's extraction of
 # the layout before it
-$(STAMPS)/$(V50_TAG)_eco: $(V50)/route/xpic.odb flow/eco.tcl signoff/xpic_5_0.toml $(V50_STAGE_TCL) $(V50_SDC) FORCE
+$(STAMPS)/$(V50_TAG)_eco: $(V50)/route/xpic.odb flow/eco.tcl signoff/xpic_5_0.toml $(V50_STAGE_TCL) $(V50_LAYOUT_SDC) FORCE
 	$(stamp)
-$(V50)/eco/xpic.odb: $(STAMPS)/$(V50_TAG)_eco
+$(V50)/eco/xpic.odb: $(STAMPS)/$(V50_TAG)_eco | $(V50_LAYOUT_ROOT)/build
 	@rm -rf $(V50)/eco $(V50)/signoff/eco_* && mkdir -p $(V50)/eco
 	@input=route; for round in 1 2 3 4; do \
 	    echo "v5_0-eco: sign-off extraction of $$input"; \
 	    signoff run signoff/xpic_5_0.toml --only parasitics -D layout=$$input -D release=$(V50) --out $(V50)/signoff/eco_$$round -j $(THREADS) \
 	        > $(V50)/eco/parasitics_$$round.log 2>&1 || { tail -5 $(V50)/eco/parasitics_$$round.log; exit 1; }; \
 	    if [ $$round -eq 4 ]; then echo "v5_0-eco: still missing after three rounds, see $(V50)/signoff/eco_4"; break; fi; \
-	    $(call V50_LAYOUT,flow/eco.tcl,build/eco/round_$$round.log,ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=eco/round_$$round \
+	    $(call V50_LAYOUT_AS_BUILT,flow/eco.tcl,build/eco/round_$$round.log,ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=eco/round_$$round \
 	        SIGNOFF_PARASITICS=build/signoff/eco_$$round/parasitics) || { tail -30 $(V50)/eco/round_$$round.log; exit 1; }; \
 	    grep -E "^ECO round" $(V50)/eco/round_$$round.log; \
 	    input=eco/round_$$round; \
@@ -167,7 +192,7 @@ v5_0-views: $(V50_VIEWS) $(V50_HANDOFF_BUILT)
 # replaces the layout tool's own before the Liberty views are written
 $(STAMPS)/$(V50_TAG)_final: $(V50)/eco/xpic.odb flow/final.tcl flow/extract.tcl $(V50_STAGE_TCL) $(V50_SDC) FORCE
 	$(stamp)
-$(V50)/final/xpic.odb: $(STAMPS)/$(V50_TAG)_final
+$(V50)/final/xpic.odb: $(STAMPS)/$(V50_TAG)_final | $(V50_ROOT)/build
 	@mkdir -p $(V50)/final
 	$(call timed,v5_0-final,$(call V50_LAYOUT,flow/final.tcl,build/final/final.log),$(V50)/final/final.log)
 	$(call timed,v5_0-extract,DEF=$(V50)/final/xpic.def SPEF=$(V50)/final/xpic.spef openroad -no_splash -exit flow/extract.tcl \
@@ -180,7 +205,7 @@ $(foreach mode,$(MODES),$(V50)/final/xpic_$(mode).sdc): $(V50)/final/xpic.odb
 $(STAMPS)/$(V50_TAG)_liberty: $(V50)/final/xpic.odb $(V50)/final/xpic.spef $(V50)/final/xpic_slow.spef $(V50)/final/xpic_fast.spef \
     flow/final.tcl $(V50_STAGE_TCL) $(V50_SDC) FORCE
 	$(stamp)
-$(V50)/final/xpic_%.lib: $(STAMPS)/$(V50_TAG)_liberty
+$(V50)/final/xpic_%.lib: $(STAMPS)/$(V50_TAG)_liberty | $(V50_ROOT)/build
 	$(call timed,v5_0-liberty-$*,$(call V50_LAYOUT,flow/final.tcl,build/final/liberty_$*.log,CORNER=$*),$(V50)/final/liberty_$*.log)
 
 # Chain description and spare cells, as the stitching and detailed placement wrote them
@@ -274,12 +299,30 @@ v5_0-equivalence-bad: $(V50)/final/xpic.odb $(V50)/synth/xpic.v v5_0-bad-rtl
 	$(call equivalence_final_run,$(V50_BAD_DIR),$@)
 	$(call equivalence_final_must_fail,$(V50_BAD_DIR),$@,u_tap.data_shift[12] u_tap.data_shift[28] u_tap.data_shift[29])
 
+# The release of fabric_rst_n, timed against fabric_clk at every bus slave register that it clears, in the
+# functional and MBIST modes, and the same check failing with the constraints as the layout was built, which
+# bound it as an asynchronous reset
+.PHONY: v5_0-reset-release v5_0-reset-release-bad
+v5_0-reset-release: $(V50)/final/xpic.odb $(V50)/final/xpic_slow.spef | $(V50_ROOT)/build
+	@mkdir -p $(V50)/checks
+	@status=0; for mode in func mbist; do \
+	    (cd $(V50_ROOT) && MODE=$$mode $(call BACKEND_LAYOUT,flow/check_reset_release.tcl,build/checks/reset_release_$$mode.log)) || status=1; \
+	    grep -E "^(CHECK|PASS|FAIL|Registers|Worst)" $(V50)/checks/reset_release_$$mode.log | head -8; \
+	done; exit $$status
+v5_0-reset-release-bad: $(V50)/final/xpic.odb $(V50)/final/xpic_slow.spef | $(V50_LAYOUT_ROOT)/build
+	@mkdir -p $(V50)/checks_bad
+	@if (cd $(V50_LAYOUT_ROOT) && MODE=func $(call BACKEND_LAYOUT,flow/check_reset_release.tcl,build/checks_bad/reset_release.log)); then \
+	    grep -E "^(CHECK|PASS)" $(V50)/checks_bad/reset_release.log; echo "check_reset_release passed the constraints as built"; exit 1; \
+	fi
+	@grep -E "^(Registers|FAIL [0-9]+)" $(V50)/checks_bad/reset_release.log; \
+	    echo "check_reset_release failed with the constraints as built, as it must"
+
 # Power and IR drop over the MBIST run
 v5_0-mbist: $(V50_VIEWS)
 	signoff run signoff/xpic_5_0_mbist.toml --only power,ir --out $(V50)/signoff/mbist -j $(THREADS)
 
 # Sign-off of release 5.0, after its views, own checks, netlist simulations and equivalence proof
-v5_0-signoff: v5_0-views v5_0-backend-checks v5_0-outline-bad v5_0-spares-bad v5_0-netsim v5_0-sdf-sim v5_0-mbist v5_0-equivalence \
+v5_0-signoff: v5_0-views v5_0-backend-checks v5_0-reset-release v5_0-reset-release-bad v5_0-outline-bad v5_0-spares-bad v5_0-netsim v5_0-sdf-sim v5_0-mbist v5_0-equivalence \
     v5_0-equivalence-gate-bad v5_0-equivalence-bad v5_0-gating-test v5_0-gating-test-bad
 	signoff run signoff/xpic_5_0.toml -j $(THREADS)
 

@@ -145,6 +145,8 @@ set_input_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -referen
 set_input_delay 11.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins {u_ahb.ahb_hrdata[0]$_DFFE_PN0P_/CLK}] [get_ports {ahb_hwdata[9]}]
 set_input_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins {u_ahb.ahb_hrdata[0]$_DFFE_PN0P_/CLK}] [get_ports {ahb_hwrite}]
 set_input_delay 11.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins {u_ahb.ahb_hrdata[0]$_DFFE_PN0P_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins {u_ahb.ahb_hrdata[0]$_DFFE_PN0P_/CLK}] [get_ports {fabric_rst_n}]
+set_input_delay 11.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins {u_ahb.ahb_hrdata[0]$_DFFE_PN0P_/CLK}] [get_ports {fabric_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_weight.coupled_ri[16]$_DFF_P_/CLK}] [get_ports {in_chan[0]}]
 set_input_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_weight.coupled_ri[16]$_DFF_P_/CLK}] [get_ports {in_chan[0]}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_weight.coupled_ri[16]$_DFF_P_/CLK}] [get_ports {in_chan[1]}]
@@ -453,8 +455,10 @@ set_max_delay -ignore_clock_latency\
     -from [get_clocks {tap_tck}]\
     -to [get_clocks {core_clk}] 6.2500
 set_max_delay -ignore_clock_latency\
+    -from [get_ports {fabric_rst_n}]\
+    -to [get_clocks {core_clk}] 17.2500
+set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
-           [get_ports {fabric_rst_n}]\
            [get_ports {scan_enable}]\
            [get_ports {scan_in[0]}]\
            [get_ports {scan_in[10]}]\
@@ -502,8 +506,10 @@ set_false_path -hold\
            [get_clocks {tap_tck}]]\
     -to [get_clocks {core_clk}]
 set_false_path -hold\
+    -from [get_ports {fabric_rst_n}]\
+    -to [get_clocks {core_clk}]
+set_false_path -hold\
     -from [list [get_ports {core_rst_n}]\
-           [get_ports {fabric_rst_n}]\
            [get_ports {scan_enable}]\
            [get_ports {scan_in[0]}]\
            [get_ports {scan_in[10]}]\

@@ -70,6 +70,14 @@ output_ns = [0.0, 11.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# HRESETn, which the fabric releases on fabric_clk: the bus budget, so that its release is timed at the bus slave's registers
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 11.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 # TAP at 40% of the TCK period in every mode
 [[timing.port]]
 name = "tap_*"

@@ -132,7 +132,7 @@ reason = "the bus reset reaches the core side of the handshake through a reset s
 scheme = "other"
 from = ["fabric_rst_n"]
 modes = ["func", "mbist"]
-reason = "HRESETn is released by the fabric synchronously to fabric_clk, as AHB requires, so the bus slave takes it without a synchronizer"
+reason = "HRESETn, which the fabric releases on fabric_clk as AHB requires: the bus slave takes it without a synchronizer, and its input delay against fabric_clk times the release, recovery and removal, at every bus slave register that it clears"
 
 [[crossing]]
 scheme = "other"
