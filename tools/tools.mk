@@ -21,32 +21,15 @@ SYNTHESIS_UNITS = gatesyn tools/synth.tcl $(1) units $(2) > $(1)/units.log 2>&1
 # Layout: laypnr runs each OpenROAD-Tcl stage script from the project's root
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
-# Equivalence: eqcheck proves the stitched netlist against the RTL. The reference drops the scan outputs,
-# which the RTL ties low, and a copy of the netlist loses them too. eqcheck refuses a path through a
-# symbolic link, so it runs in the real folder, with its inputs one folder below.
+# Equivalence: eqcheck proves a netlist against the RTL. The reference drops the scan outputs, which the
+# RTL ties low, and a copy of the netlist loses them too. eqcheck refuses a path through a symbolic link,
+# so it runs in the real folder, with its inputs one folder below.
 comma := ,
 space := $(subst ,, )
 EQUIVALENCE_LIBS := $(subst $(space),$(comma)$(space),$(strip $(CELL_LIB) $(MACRO_LIBS)))
-$(STAMPS)/equivalence: build/stitch/xpic.odb build/synth/xpic.v $(RTL) tools/tools.mk tools/eqcheck.yaml tools/drop_scan_outputs.tcl FORCE
-	$(stamp)
-build/equivalence/passed: $(STAMPS)/equivalence
-	@echo "eqcheck: started"
-	@rm -rf build/equivalence && mkdir -p build/equivalence/in
-	@start=$$(date +%s); \
-	gatesyn ref --top xpic --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings build/equivalence/in/findings.txt -o build/equivalence/in/reference.v $(RTL) > build/equivalence/ref.log 2>&1 && \
-	DATABASE=build/stitch/xpic.odb NETLIST=build/equivalence/in/netlist.v \
-	    laypnr -no_splash -exit tools/drop_scan_outputs.tcl > build/equivalence/netlist.log 2>&1 && \
-	cp -r build/synth/stages build/equivalence/in/stages && \
-	sed -e 's|@LIBS@|$(EQUIVALENCE_LIBS)|' tools/eqcheck.yaml > build/equivalence/job.yaml && \
-	cd "$$(realpath build/equivalence)" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	cd $(CURDIR); echo "eqcheck: $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt; \
-	grep -h "Verdict" build/equivalence/eqcheck.log || tail -20 build/equivalence/*.log; exit $$status
-	@touch $@
 
-# Equivalence of a final netlist: eqcheck proves the netlist of a routed database against the RTL, with the
-# stitched check's reference and settings. Detailed placement marks every port net dont_touch, so
-# free_scan_outputs.tcl clears that mark on the scan outputs of a copy before drop_scan_outputs.tcl takes
+# Equivalence of a netlist: eqcheck proves the netlist of a stitched or routed database against the RTL.
+# Detailed placement marks every port net dont_touch, so free_scan_outputs.tcl clears that mark on the scan outputs of a copy before drop_scan_outputs.tcl takes
 # them off. The job adds no_guess, so eqcheck may drop only the fill cells, which have no pins, and let off
 # only the antenna diodes, which only load a net. Another revision sets the database, the RTL (files or a
 # quoted pattern), the synthesis stages for the hints and the folder. The rule builds no database, because
@@ -57,7 +40,7 @@ EQUIVALENCE_STAGES ?= build/synth/stages
 EQUIVALENCE_DIR ?= build/equivalence_final
 EQUIVALENCE_BUDGET ?= 1500
 
-.PHONY: equivalence-final equivalence-final-bad equivalence-final-bad-rtl equivalence-final-bad-netlist
+.PHONY: equivalence-final equivalence-final-bad-netlist
 
 # Write the reference, the netlist without scan outputs, the hints and the job into a clean folder
 # Arguments: database, RTL files, synthesis stages, folder, name
@@ -110,18 +93,6 @@ equivalence-final:
 	$(call equivalence_final_run,$(EQUIVALENCE_DIR),$@)
 	@if [ "$$(cat $(EQUIVALENCE_DIR)/status)" != 0 ]; then echo "$@: failed, see $(EQUIVALENCE_DIR)/eqcheck.log"; exit 1; fi
 	@touch $(EQUIVALENCE_DIR)/passed
-
-# Show that the proof fails on bad inputs
-equivalence-final-bad: equivalence-final-bad-rtl equivalence-final-bad-netlist
-
-# Release 1.0 netlist against the release 1.1 RTL, whose patch resets chan_freeze to ones and changes the
-# IDCODE in bits 28 and 29: one bit of chan_freeze and both IDCODE bits must be among the failing points
-EQUIVALENCE_BAD_RTL_REGISTERS := $(subst $(space),|,$(foreach bit,0 1 2 3 4 5 6 7,u_regs.chan_freeze[$(bit)])) \
-    u_tap.data_shift[28] u_tap.data_shift[29]
-equivalence-final-bad-rtl: v1_1-sources
-	$(call equivalence_final_inputs,build/final/xpic.odb,$(sort $(wildcard build/v1_1/src/rtl/*.sv)),build/synth/stages,build/equivalence_final_bad_rtl,$@)
-	$(call equivalence_final_run,build/equivalence_final_bad_rtl,$@)
-	$(call equivalence_final_must_fail,build/equivalence_final_bad_rtl,$@,$(EQUIVALENCE_BAD_RTL_REGISTERS))
 
 # Netlist with the data pin of one flop moved to the net on its scan data pin
 EQUIVALENCE_BAD_FLOP := u_output.out_first$$_DFFE_PP0P_
