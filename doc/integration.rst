@@ -156,7 +156,7 @@ Warm restart
 From release 1.1 on, every channel reads ``CHAN_CFG.freeze = 1`` after a
 core reset, so no channel adapts until you release it. In release 1.0 the
 channels adapt from zero weights at once (``freeze = 0``). To restart a beam
-pair with the weights that your software saved, in 1.1, 2.0, 3.0 and 4.0:
+pair with the weights that your software saved, from release 1.1 on:
 
 #. Release ``core_rst_n`` and ``fabric_rst_n``, and wait for
    ``STATUS.ready``. The weight macros are cleared by then, so every weight

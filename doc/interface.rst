@@ -169,11 +169,15 @@ specification gives the outcome of short, long and interrupted bursts.
 
 ``in_ready`` is low while the core domain is in reset, while the macros are
 being cleared after reset (256 cycles), while no forward bank pair is free,
-and from the end of the burst in progress at the acceptance of an MBIST start
-until the run has ended. When no forward pair is free for the next burst,
-``in_ready`` also drops for one cycle after the 63rd sample of a burst, and
-rises again if no sample was taken. Right after a short burst, ``in_ready``
-can drop for a cycle while the input's queue waits for an overlap macro.
+and, once an MBIST start has been accepted, from the end of the last burst
+that the input takes until the run has ended. A burst whose ``in_first`` is
+taken after a start has been accepted, before ``in_ready`` falls or by
+cutting the burst in progress short, is taken whole and discarded, and the
+run waits for it. When no forward pair is free for the next burst,
+``in_ready`` is high in the cycle after the 63rd sample of a burst, then
+alternates low and high until the 64th sample is taken, and stays low after
+it. Right after a short burst, ``in_ready`` can drop for a cycle while the
+input's queue waits for an overlap macro.
 
 Bus
 ---
@@ -209,8 +213,8 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - [0] ``ready``: the macros are cleared and the input accepts bursts;
-       [1] ``mbist_busy``
+     - [0] ``ready``: the macros have been cleared after a core reset (it
+       stays 1 during an MBIST run); [1] ``mbist_busy``
    * - 0x0008
      - ``ERRORS``
      - RW1C
@@ -225,8 +229,12 @@ Register map
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] set when a bit of ``ERRORS`` is set; [1] set when an MBIST run
-       ends. ``ahb_irq`` is high while any bit is set and enabled
+     - [0] set at every short or long burst, whether or not the ``ERRORS`` bit
+       is already set; [1] set when an MBIST run ends. ``ahb_irq`` is high
+       while any bit is set and enabled, and follows ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` within four ``fabric_clk`` cycles (for a burst error,
+       counted from the ``core_clk`` edge that takes the ``in_first`` or extra
+       sample)
    * - 0x0020 + 4 c
      - ``CHAN_CFG[c]``, c = 0 to 7
      - RW
@@ -263,19 +271,20 @@ outside core reset, also during an MBIST run.
 ``CHAN_CFG[c].freeze`` resets to 0 in release 1.0 and to 1 from release 1.1
 on, and ``step`` resets to 4. A channel with ``freeze`` set keeps both weights
 of every bin, and a write of ``CHAN_CFG`` takes effect at the channel's next
-weight pass in all three releases. The integration notes give the
-warm-restart sequence of releases 1.1 and 2.0.
+weight pass in every release. The integration notes give the warm-restart
+sequence from release 1.1 on.
 
 MBIST macro index m: 0 and 1 are ``u_ovl_0`` and ``u_ovl_1``, 2 to 5 are
 ``u_fwd_bank_0`` to ``u_fwd_bank_3``, 6 to 9 are ``u_wgt_bank_0`` to
 ``u_wgt_bank_3``, and 10 to 13 are ``u_inv_bank_0`` to ``u_inv_bank_3``.
 
 ``MBIST_STATUS``: ``busy`` is high from the acceptance of a start until the
-run has ended and the scheduler is cleared. ``waiting`` is high while an
-accepted start waits for the output stage to finish its burst. ``done`` is set
-at the end of each run and cleared at the next start. ``ignored`` is set when
-a start arrives while ``busy`` is high. ``fail`` and ``MBIST_FAIL`` are
-cleared at each start and are valid once ``done`` is set.
+run has ended and the scheduler is cleared. ``waiting`` is high from the
+acceptance of a start until the run begins, while the input and the output
+stage finish their bursts. ``done`` is set at the end of each run and cleared
+at the next start. ``ignored`` is set when a start arrives while ``busy`` is
+high. ``fail`` and ``MBIST_FAIL`` are cleared at each start and are valid once
+``done`` is set.
 
 Weight window
 ~~~~~~~~~~~~~
@@ -309,10 +318,13 @@ Where requests meet:
    * - access while the macros are being cleared after a core reset
      - held until the clear has ended, then served
    * - access from the acceptance of an MBIST start until the run has ended
-     - ERROR response
+     - ERROR response. An access that a pass already holds when the start is
+       accepted is served first
    * - access while the core domain is in reset, or pending when it enters
        reset
-     - ERROR response, not performed
+     - ERROR response, not performed. An access that the core domain served
+       before ``core_rst_n`` fell can still end with OKAY up to three
+       ``fabric_clk`` cycles after the fall
 
 AHB and TAP requests for MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,6 +332,8 @@ AHB and TAP requests for MBIST
 A start from the bus and a start from the TAP merge into one request in the
 core domain. If both arrive while the controller is idle, one run is made and
 ``ignored`` is set for the second. The order in which they are taken is free.
+A TAP start whose pulse ends before ``core_rst_n`` rises is lost. One that
+overlaps the release may be taken or lost.
 
 TAP
 ---
@@ -339,14 +353,16 @@ driven in Shift-IR and Shift-DR only (otherwise 0).
      - 32 bits, parameter ``IDCODE``: 0x10000001 in release 1.0,
        0x20000001 in release 1.1, 0x30000001 in release 2.0, 0x40000001
        in release 3.0, 0x50000001 in release 4.0 and 0x60001001 in release
-       5.0, the portrait part (version field 31:28, part number 27:12)
+       5.0, the portrait part (version field 31:28, part number 27:12).
+       The manufacturer field (11:1) holds 0x000 in place of a JEDEC JEP106
+       manufacturer code, which the chip's owner must supply
    * - 1000
      - ``SCAN_MODE``
      - bypass (1 bit); ``test_mode`` is 1 while this instruction is current
    * - 1001
      - ``MBIST_CTRL``
-     - 1 bit; Update-DR with 1 requests an MBIST run (a pulse of one
-       ``tap_tck`` period to the core domain)
+     - 1 bit, captures 0. Update-DR with 1 requests an MBIST run (a pulse of
+       one ``tap_tck`` period to the core domain)
    * - 1010
      - ``MBIST_STATUS``
      - 144 bits, captured in Capture-DR

@@ -290,10 +290,11 @@ Input stage
   after a short burst that ended on an even index: both samples then need
   ``u_ovl_0`` in consecutive cycles, so the input holds a 4-entry queue and
   the head sample waits one cycle. ``in_ready`` comes from a flop, so it
-  cannot see whether the sample now on the port ends a burst. When the next
-  forward pair is not free, it drops for one cycle after the 63rd sample and
-  rises again if no sample was taken. The forward pair returns to the loader
-  after the weight unit's last read of X.
+  cannot see whether the sample now on the port ends a burst. When no
+  forward pair is free for the next burst, ``in_ready`` is high in the cycle
+  after the 63rd sample of a burst, then alternates low and high until the
+  64th sample is taken, and stays low after it. The forward pair returns to
+  the loader after the weight unit's last read of X.
 
 Transform engines
   Each stage issues the 64 butterflies of H, then the 64 of V. A stage of one
@@ -363,15 +364,15 @@ The rules for bursts that break this pattern:
    * - Case
      - Outcome
    * - short burst (``in_first`` before 64 samples)
-     - the partial burst is discarded and ``STATUS.short_burst`` is set. The
+     - the partial burst is discarded and ``ERRORS.short_burst`` is set. The
        overlap buffer of its channel then holds the samples that arrived at
        their indices and the older samples above them. The new burst starts
        at once
    * - long burst (a sample after the 64th without ``in_first``)
-     - the extra samples are accepted and dropped, ``STATUS.long_burst`` is set
+     - the extra samples are accepted and dropped, ``ERRORS.long_burst`` is set
    * - sample without a burst (no ``in_first`` since reset or since the last
        burst ended)
-     - accepted and dropped, ``STATUS.long_burst`` is set
+     - accepted and dropped, ``ERRORS.long_burst`` is set
    * - interrupted burst (``in_valid`` low within a burst)
      - normal, the burst continues with the next valid sample
    * - same channel in two consecutive bursts
@@ -428,7 +429,9 @@ Each domain has its own reset:
 A reset of one domain alone has these effects on the others:
 
 * An AHB access made while the core domain is in reset, or still pending when
-  it enters reset, completes with a two-cycle ERROR response.
+  it enters reset, completes with a two-cycle ERROR response. An access that
+  the core domain served before ``core_rst_n`` fell can still end with OKAY up
+  to three ``fabric_clk`` cycles after the fall.
 * Each side of the AHB crossing receives the other side's reset through a
   reset synchronizer of its own clock, and clears its half of the handshake
   only from that synchronized reset. An access either completes intact or is
@@ -456,14 +459,14 @@ Bus crossing
      * - Reset
        - Outcome
      * - core alone
-       - The bus slave drops the request and ends a pending transfer with a
-         two-cycle ERROR, and every transfer while it sees the core in reset
-         ends with ERROR. After its reset the register file takes no request
-         until it has seen the request line low, so a request raised before or
-         during the core reset is never performed. A transfer whose address
-         phase ends within the first four rising edges of ``fabric_clk`` after
-         ``core_rst_n`` rises still ends with ERROR. From the fifth edge it is
-         served.
+       - Once it sees the core reset, the bus slave drops the request and ends
+         a pending transfer with a two-cycle ERROR, and every transfer while
+         it sees the core in reset ends with ERROR. After its reset the
+         register file takes no request until it has seen the request line
+         low, so a request raised before or during the core reset is never
+         performed. A transfer whose address phase ends within the first four
+         rising edges of ``fabric_clk`` after ``core_rst_n`` rises still ends
+         with ERROR. From the fifth edge it is served.
      * - fabric alone
        - The request falls with the fabric reset. The register file abandons
          an access that it has not yet performed. A weight access already
@@ -473,7 +476,9 @@ Bus crossing
          ``fabric_rst_n`` rises is taken and waits with ``ahb_hreadyout`` low.
      * - both
        - Both halves are cleared, and a transfer made while the core is still
-         in reset ends with ERROR.
+         in reset ends with ERROR. A transfer within the first four
+         ``fabric_clk`` edges after ``core_rst_n`` rises may end with ERROR or
+         be served.
 
   An access is therefore performed intact or not at all, and never twice.
 
@@ -540,16 +545,22 @@ MBIST
   output stage finishes the burst it has begun (it has begun once it has
   issued the first read of the frame), and every other frame in flight is
   discarded. A burst in progress at the input is completed first and then
-  discarded, so the start waits while the source stalls within a burst. ``MBIST_STATUS.waiting`` shows a start that waits for
-  ``out_ready``. The controller then holds every ``MEN`` low for one cycle,
-  raises the BIST enables, waits one quiet cycle (the macros allow no access in
-  the cycle after a ``BIST_EN`` change), runs, holds every ``BIST_MEN`` low for
-  one cycle, lowers the enables, waits one idle cycle, clears the scheduler
-  and raises ``in_ready``. The enables are high for 5,123 cycles, and a run
-  takes 5,126 cycles from their rise to its end. A run leaves every macro at zero, so the weights restart at
-  pass-through and the overlap buffer is empty. Outside a run, and unless a
-  scan shift has loaded the wrappers' registers, every macro's ``BIST_EN``,
-  ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` pins are low.
+  discarded, so the start waits while the source stalls within a burst. A
+  burst whose ``in_first`` is taken after a start has been accepted, before
+  ``in_ready`` falls or by cutting the burst in progress short, is taken whole
+  and discarded, and the run waits for it. ``MBIST_STATUS.waiting`` is high
+  from the acceptance of a start until the run begins, while the input and the
+  output stage finish their bursts. A start during the clear after a core
+  reset runs once the clear has ended. When the run begins, the controller
+  holds every ``MEN`` low for one cycle, raises the BIST enables, waits one
+  quiet cycle (the macros allow no access in the cycle after a ``BIST_EN``
+  change), runs, holds every ``BIST_MEN`` low for one cycle, lowers the
+  enables, waits one idle cycle, clears the scheduler and raises ``in_ready``.
+  The enables are high for 5,123 cycles, and a run takes 5,126 cycles from
+  their rise to its end. A run leaves every macro at zero, so the weights
+  restart at pass-through and the overlap buffer is empty. Outside a run, and
+  unless a scan shift has loaded the wrappers' registers, every macro's
+  ``BIST_EN``, ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` pins are low.
 
 Reference model
 ---------------
