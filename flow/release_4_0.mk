@@ -6,11 +6,11 @@ V40_PATCHES := eco/rtl_1_1.patch eco/bench_1_1.patch eco/rtl_2_0.patch eco/bench
 V40_RTL = $(sort $(wildcard $(V40)/src/rtl/*.sv))
 V40_SDC := $(sort $(wildcard constraints/v4_0/*.sdc)) $(SDC)
 
-# Constraints as the layouts of releases 4.0 and 5.0 were built: the port budgets and reset bounds of
-# constraints/v4_0/as_built in place of the current ones, which time the release of fabric_rst_n. Synthesis
-# and the layout stages up to the repair rounds read them, so that both layouts rebuild as they were
-# signed off. The final stage, the views, the own checks and the sign-off read the current ones.
-V40_AS_BUILT_SDC := $(sort $(wildcard constraints/v4_0/as_built/*.sdc))
+# Constraints as the layouts of releases 4.0 and 5.0 were built: the port budgets and reset bounds as built
+# in place of the current ones, which time the release of fabric_rst_n. Synthesis and the layout stages up
+# to the repair rounds read them, so that both layouts rebuild as they were signed off. The final stage,
+# the views, the own checks and the sign-off read the current ones.
+V40_AS_BUILT_SDC := constraints/as_built/ports.sdc constraints/v4_0/as_built/resets.sdc
 V40_LAYOUT_SDC := $(filter-out constraints/ports.sdc constraints/resets.sdc constraints/v4_0/resets.sdc,$(V40_SDC)) \
     $(V40_AS_BUILT_SDC)
 
@@ -32,6 +32,35 @@ v4_0-root: $(V40_ROOT)/build
 v4_0-dplace: $(V40)/dplace/xpic.odb
 v4_0-route: $(V40)/route/xpic.odb
 v4_0-final: $(V40)/final/xpic.odb
+
+# Release 1.0's outline, pins and pin order, which 4.0 keeps and its sign-off's frozen check compares
+# with. Release 1.0's floorplan sets the die and pins from its synthesized netlist and its power grid
+# stage trims the rows, and no later stage of 1.0 changes them, so that synthesis, floorplan and power
+# grid are rebuilt here with the constraints as 1.0 was built, in a work folder of their own. Release 1.0
+# builds in full at commit d2bd1c7.
+V10_REFERENCE := build/v1_0_reference
+V10_REFERENCE_SDC := $(filter-out constraints/ports.sdc constraints/resets.sdc,$(SDC)) constraints/as_built/ports.sdc \
+    constraints/as_built/resets.sdc
+.PHONY: v1_0-reference
+v1_0-reference: $(V10_REFERENCE)/pdn/xpic.def
+$(V10_REFERENCE)/root/build: $(V10_REFERENCE_SDC) FORCE
+	@mkdir -p $(V10_REFERENCE)/root/constraints
+	@for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(V10_REFERENCE)/root/$$folder; done
+	@cp constraints/*.sdc $(V10_REFERENCE)/root/constraints/
+	@cp constraints/as_built/ports.sdc constraints/as_built/resets.sdc $(V10_REFERENCE)/root/constraints/
+	@ln -sfn .. $@
+$(STAMPS)/v1_0_reference: $(RTL) tools/synth.tcl tools/tools.mk flow/floorplan.tcl flow/pdn.tcl flow/design.tcl flow/write_def.tcl \
+    $(V10_REFERENCE_SDC) FORCE
+	$(stamp)
+$(V10_REFERENCE)/pdn/xpic.def: $(STAMPS)/v1_0_reference | $(V10_REFERENCE)/root/build
+	@rm -rf $(V10_REFERENCE)/synth $(V10_REFERENCE)/floorplan $(V10_REFERENCE)/pdn
+	@mkdir -p $(V10_REFERENCE)/synth $(V10_REFERENCE)/floorplan $(V10_REFERENCE)/pdn
+	$(call timed,v1_0-reference-synth,(cd $(V10_REFERENCE)/root && $(call SYNTHESIS,build/synth,$(abspath $(RTL)))),$(V10_REFERENCE)/synth/synth.log)
+	$(call timed,v1_0-reference-floorplan,(cd $(V10_REFERENCE)/root && $(call LAYOUT,flow/floorplan.tcl,build/floorplan/floorplan.log)),$(V10_REFERENCE)/floorplan/floorplan.log)
+	$(call timed,v1_0-reference-pdn,(cd $(V10_REFERENCE)/root && $(call LAYOUT,flow/pdn.tcl,build/pdn/pdn.log)),$(V10_REFERENCE)/pdn/pdn.log)
+	@(cd $(V10_REFERENCE)/root && DATABASE=build/pdn/xpic.odb DEF=build/pdn/xpic.def \
+	    $(call LAYOUT,flow/write_def.tcl,build/pdn/write_def.log)) || { tail -5 $(V10_REFERENCE)/pdn/write_def.log; exit 1; }
+	@grep -E "^Die" $(V10_REFERENCE)/floorplan/floorplan.log
 
 # Patched sources: copies of the RTL, the bench and the design description with the patches of 1.1, 2.0,
 # 3.0 and 4.0 applied, and a design description whose paths point at the copies
@@ -59,7 +88,7 @@ $(V40_LAYOUT_ROOT)/build: $(V40_LAYOUT_SDC) FORCE
 	@for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(V40_LAYOUT_ROOT)/$$folder; done
 	@cp constraints/*.sdc $(V40_LAYOUT_ROOT)/constraints/ && cp constraints/v4_0/*.sdc $(V40_LAYOUT_ROOT)/constraints/
 	@cp constraints/v4_0/*.sdc $(V40_LAYOUT_ROOT)/constraints/v4_0/
-	@cp constraints/v4_0/as_built/ports.sdc $(V40_LAYOUT_ROOT)/constraints/ports.sdc
+	@cp constraints/as_built/ports.sdc $(V40_LAYOUT_ROOT)/constraints/ports.sdc
 	@cp constraints/v4_0/as_built/resets.sdc $(V40_LAYOUT_ROOT)/constraints/resets.sdc
 	@cp constraints/v4_0/as_built/resets.sdc $(V40_LAYOUT_ROOT)/constraints/v4_0/resets.sdc
 	@ln -sfn .. $@
@@ -246,7 +275,7 @@ v4_0-mbist: $(V40_VIEWS)
 	signoff run signoff/xpic_4_0_mbist.toml --only power,ir --out $(V40)/signoff/mbist -j $(THREADS)
 
 # Sign-off of release 4.0, after its views, own checks, netlist simulations and equivalence proof
-v4_0-signoff: v4_0-views v4_0-backend-checks v4_0-reset-release v4_0-reset-release-bad v4_0-spares-bad v4_0-netsim v4_0-sdf-sim v4_0-mbist v4_0-equivalence \
+v4_0-signoff: v4_0-views v1_0-reference v4_0-backend-checks v4_0-reset-release v4_0-reset-release-bad v4_0-spares-bad v4_0-netsim v4_0-sdf-sim v4_0-mbist v4_0-equivalence \
     v4_0-equivalence-gate-bad v4_0-equivalence-bad v4_0-gating-test v4_0-gating-test-bad
 	signoff run signoff/xpic_4_0.toml -j $(THREADS)
 

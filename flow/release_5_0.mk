@@ -50,7 +50,7 @@ define v5_0_root
 @for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(1)/$$folder; done
 @cp constraints/*.sdc $(1)/constraints/ && cp constraints/v4_0/*.sdc $(1)/constraints/
 @cp constraints/v4_0/*.sdc $(1)/constraints/v4_0/ && cp constraints/v5_0/*.sdc $(1)/constraints/v5_0/
-$(if $(filter 1,$(2)),@cp constraints/v4_0/as_built/ports.sdc $(1)/constraints/ports.sdc && \
+$(if $(filter 1,$(2)),@cp constraints/as_built/ports.sdc $(1)/constraints/ports.sdc && \
     cp constraints/v4_0/as_built/resets.sdc $(1)/constraints/resets.sdc && \
     cp constraints/v4_0/as_built/resets.sdc $(1)/constraints/v4_0/resets.sdc)
 @for mode in func capture mbist; do \

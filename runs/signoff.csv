@@ -74,15 +74,15 @@ xpic_4_0,bench_mbist_start_ns,66797
 xpic_4_0,cell_area_um2,917386
 xpic_4_0,core_area_um2,4.09805e+06
 xpic_4_0,die_area_um2,4.36454e+06
-xpic_4_0,excepted_endpoints,1830
-xpic_4_0,exceptions,27
+xpic_4_0,excepted_endpoints,1662
+xpic_4_0,exceptions,29
 xpic_4_0,hold_slack_ns,0.086129
-xpic_4_0,max_delays_ns,26.25
+xpic_4_0,max_delays_ns,43.5
 xpic_4_0,period_ns,6.25
 xpic_4_0,power_mw,102.622
 xpic_4_0,setup_slack_ns,0.169956
 xpic_4_0,synth_cells,41100
-xpic_4_0,timed_endpoints,65150
+xpic_4_0,timed_endpoints,65148
 xpic_4_0,wire_length_um,4.61896e+06
 xpic_5_0,bench_block_cycles,906
 xpic_5_0,bench_latency_cycles,2942
@@ -91,13 +91,13 @@ xpic_5_0,bench_mbist_start_ns,66797
 xpic_5_0,cell_area_um2,912213
 xpic_5_0,core_area_um2,4.10735e+06
 xpic_5_0,die_area_um2,4.32118e+06
-xpic_5_0,excepted_endpoints,1940
-xpic_5_0,exceptions,27
+xpic_5_0,excepted_endpoints,1772
+xpic_5_0,exceptions,29
 xpic_5_0,hold_slack_ns,0.083494
-xpic_5_0,max_delays_ns,26.25
+xpic_5_0,max_delays_ns,43.5
 xpic_5_0,period_ns,6.25
 xpic_5_0,power_mw,99.7587
 xpic_5_0,setup_slack_ns,0.153319
 xpic_5_0,synth_cells,41251
-xpic_5_0,timed_endpoints,65197
+xpic_5_0,timed_endpoints,65195
 xpic_5_0,wire_length_um,4.37616e+06

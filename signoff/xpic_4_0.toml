@@ -1,8 +1,8 @@
 # Jalandhar-XPIC release 4.0 sign-off
 
 # Release 4.0 has release 3.0's function at 160 MHz, on a layout of its own in release 1.0's outline, judged
-# against the locked limits of the 160 MHz speed grade, with the 1.0 final layout as the start that [frozen]
-# compares with
+# against the locked limits of the 160 MHz speed grade, with release 1.0's power grid stage, after which no
+# stage of 1.0 changes the outline, rows or pins, as the start that [frozen] compares with
 include = "signoff/xpic_4_0.limits.toml"
 design = "$release/design.json"
 patience = 3
@@ -21,7 +21,7 @@ gds = "$release/gds/xpic.gds"
 
 # The chip's floorplan and its routing to the block stay as they are for release 1.0
 [frozen]
-start = "build/final/xpic.def"
+start = "build/v1_0_reference/pdn/xpic.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 4.0 is a drop-in replacement for the block in the chip, with release 1.0's outline, pins and pin order"
 

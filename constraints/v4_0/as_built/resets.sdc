@@ -1,7 +1,8 @@
 # Asynchronous resets as the layouts of releases 4.0 and 5.0 were built
 
-# Read with the port budgets beside it by synthesis and the layout stages up to the repair rounds. The
-# final stage, the hand-off constraints and the sign-off read constraints/v4_0/resets.sdc.
+# Read with the port budgets as built (constraints/as_built/ports.sdc) by the synthesis and layout stages
+# of 4.0 and 5.0 up to the repair rounds. The final stage, the hand-off constraints and the sign-off read
+# constraints/v4_0/resets.sdc.
 
 # core_rst_n is asserted and released at any time, tap_trst_n too while tap_tms is held high, and
 # fabric_rst_n, which the fabric releases on its own clock, also resets the core side of the bus

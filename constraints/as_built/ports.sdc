@@ -1,9 +1,10 @@
-# Port budgets as the layouts of releases 4.0 and 5.0 were built
+# Port budgets as the layouts of releases 1.0 to 5.0 were built
 
-# Synthesis and the layout stages up to the repair rounds read this copy and the reset constraints beside
-# it, so that both layouts rebuild as they were signed off. Here fabric_rst_n has no input delay and is
-# bounded as an asynchronous reset, so its release is not timed. The final stage, the hand-off constraints
-# and the sign-off read constraints/ports.sdc, which times it against fabric_clk.
+# Synthesis and the layout stages of 4.0 and 5.0 up to the repair rounds read this copy and the reset
+# constraints as built, so that both layouts rebuild as they were signed off, and so do the synthesis and
+# floorplan that rebuild release 1.0's outline and pins for 4.0's sign-off. Here fabric_rst_n has no input
+# delay and is bounded as an asynchronous reset, so its release is not timed. The final stage, the
+# hand-off constraints and the sign-off read constraints/ports.sdc, which times it against fabric_clk.
 
 # Sample streams on core_clk
 set stream_inputs [get_ports {in_valid in_first in_chan[*] in_h_i[*] in_h_q[*] in_v_i[*] in_v_q[*] out_ready}]

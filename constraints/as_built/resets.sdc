@@ -1,0 +1,12 @@
+# Asynchronous resets as release 1.0 was built
+
+# Read with the port budgets beside it by the synthesis and floorplan that rebuild release 1.0's outline
+# and pins. Release 1.0 builds in full at commit d2bd1c7.
+
+# core_rst_n is asserted and released at any time, tap_trst_n too while tap_tms is held high, and
+# fabric_rst_n, which the fabric releases on its own clock, also resets the core side of the bus
+# handshake through a synchronizer of core_clk. Each reaches its flops through reset synchronizers, or straight in test mode. Bound their
+# paths to one core period, so that a release reaches every flop of a domain in the same cycle, and time
+# no hold, which has no meaning for an asynchronous input.
+set_max_delay -ignore_clock_latency 7.353 -from [get_ports {core_rst_n fabric_rst_n tap_trst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n tap_trst_n}]
