@@ -3,7 +3,9 @@ Design review
 
 The block's plan was reviewed against the requirements before design work.
 Each finding below gives the failing case, its severity, the fix that the
-specification now carries, and the test or run that covers it. Findings DR-01
+specification now carries, and the test or run that covers it. A test of
+release 1.0, 1.1, 2.0 or 3.0, such as CI's placed-design and chain checks,
+runs in that release's build, at commit d2bd1c7. Findings DR-01
 to DR-10 come from the first review of the plan. Findings R2-1 to R2-4 come
 from a second reading of the plan, in which nothing was run. Findings R3-1 to
 R3-6 come from a reading of the signed-off layout and its records after the

@@ -41,7 +41,8 @@ Ports
      - 1
      - ``fabric_clk``
      - south
-     - HRESETn, released synchronously to ``fabric_clk``
+     - HRESETn, released synchronously to ``fabric_clk`` within the bus
+       input budget
    * - ``in_valid``
      - in
      - 1

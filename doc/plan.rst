@@ -419,7 +419,11 @@ Each domain has its own reset:
   through its functional ports.
 * ``fabric_rst_n`` is the bus's HRESETn. The fabric releases it synchronously
   to ``fabric_clk``, so the bus slave uses it without a synchronizer and takes
-  a transfer in the first cycle after release.
+  a transfer in the first cycle after release. Its release is timed like a
+  bus input, with the bus input budget against ``fabric_clk``, so the
+  recovery and removal of every bus slave register that it clears are
+  checked. Its path into the core domain's reset synchronizer is a crossing,
+  bounded to the bus input budget plus one core period.
 * ``tap_trst_n`` resets the TAP asynchronously. It returns ``test_mode`` to 0
   and the instruction to ``IDCODE``, and does not stop an MBIST run.
   ``tap_tms`` must be high while ``tap_trst_n`` rises, as IEEE 1149.1
@@ -1519,14 +1523,20 @@ Sources and flow
   RTL. The bench is 3.0's with ``eco/bench_4_0.patch``, which changes only
   the register package. The constraints are their own files in
   ``constraints/v4_0`` (core_clk at 6.25 ns with 0.1875 ns of setup
-  uncertainty, and every bound of one core period at 6.25 ns); release 1.0's
+  uncertainty, and every bound of one core period at 6.25 ns, the crossing
+  of ``fabric_rst_n`` at 11 ns plus one core period); release 1.0's
   electrical, port, shift and scan-enable constraints serve unchanged, since
   their figures are in nanoseconds or at the shift period. Synthesis and the
   layout stages run in a work folder under ``build/v4_0`` whose constraints
   are 4.0's, with the scripts of 3.0 for every stage. The clock tree stage
   runs 3.0's script and then moves the SRAMs' clock pins (below); that step
   is ``flow/v4_0/cts.tcl``, which sources 3.0's script rather than copying
-  it.
+  it. Synthesis and the layout stages up to the repair rounds read the
+  constraints as the layout was built (``constraints/v4_0/as_built``), in
+  which ``fabric_rst_n`` is bounded as an asynchronous reset, so that the
+  layout rebuilds unchanged. The final stage, the hand-off views, the own
+  checks and the sign-off read the current constraints, which time its
+  release against ``fabric_clk``.
 
 The timing record at 6.25 ns
   The run record Timing of release 4.0 holds two runs at the slow corner in
@@ -1671,7 +1681,10 @@ Sources and flow
   only the register package. The constraints are 4.0's, and synthesis runs
   the script of 1.0. The layout stages run in a work folder under
   ``build/v5_0`` with 4.0's constraints, whose functional, capture and MBIST
-  files also read the clock latency expected before the tree (below). The
+  files also read the clock latency expected before the tree (below). As in
+  4.0, synthesis and the layout stages up to the repair rounds read the
+  constraints as the layout was built, and the final stage, the views, the
+  own checks and the sign-off the current ones. The
   scan swap, the ECO rounds and the final stage are 1.0's scripts. The
   floorplan, the grid, placement, stitching, detailed placement with its
   spare sites and repeaters, the tree and routing are 5.0's own scripts in

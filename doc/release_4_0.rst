@@ -16,13 +16,21 @@ counts are 3.0's. The die, the rows, the macros and the pins with their order
 are those of 1.0, so the block replaces the earlier releases in the chip
 without a change to the chip's floorplan or to its routing to the block. The
 chip must clock it at 160 MHz at most and meet the same port budgets in
-nanoseconds (integration notes, Clocks). Releases 1.0 (commit debbc64), 1.1
-(commit 997b3c6), 2.0 (commit 91f87e9) and 3.0 (commit 26aeb5a) stay as
-released, and ``make signoff`` rebuilds and signs off all five.
+nanoseconds (integration notes, Clocks). ``make signoff`` rebuilds and signs
+off releases 4.0 and 5.0. Releases 1.0 (commit debbc64), 1.1 (commit
+997b3c6), 2.0 (commit 91f87e9) and 3.0 (commit 26aeb5a) stay as released and
+build at commit d2bd1c7.
 
 The figures below come from sign-off run 24 (``--record``, SIGNOFF PASS, 31
 checks) on the layout that commit 25e4098 builds, and from the own checks and
-records on the same layout.
+records on the same layout. The constraints now time the release of
+``fabric_rst_n`` against ``fabric_clk``. Sign-off run 38 on the same layout
+with those constraints passed with the same timing, power and area figures,
+and its hand-off constraints and Liberty views carry the release's checks
+(run record Release of fabric_rst_n timed against fabric_clk). Its frozen
+check compares the outline, rows and pins with release 1.0's power grid
+stage, which ``make v1_0-reference`` rebuilds with the constraints as 1.0 was
+built, since no later stage of 1.0 changes them.
 
 How it was made
 ---------------
@@ -37,9 +45,13 @@ The constraints are their own files in ``constraints/v4_0``: the at-speed
 modes, the resets, the scan ports and the crossings at 6.25 ns with
 0.1875 ns of setup uncertainty. Release 1.0's electrical, port, shift and
 scan-enable constraints serve unchanged, since their figures are in
-nanoseconds or at the shift period. Synthesis and every layout stage run
-under ``build/v4_0`` in a work folder whose constraints are 4.0's, with 3.0's
-scripts. Only the clock tree stage differs: ``flow/v4_0/cts.tcl`` runs 3.0's
+nanoseconds or at the shift period. ``fabric_rst_n`` has the bus input
+budget against ``fabric_clk``, so the recovery and removal of every bus
+slave register that it clears are timed. Synthesis and every layout stage run
+under ``build/v4_0`` in a work folder whose constraints are 4.0's as the
+layout was built (``constraints/v4_0/as_built``, which bound ``fabric_rst_n``
+as an asynchronous reset), with 3.0's scripts. The final stage, the views,
+the own checks and the sign-off read the current constraints. Only the clock tree stage differs: ``flow/v4_0/cts.tcl`` runs 3.0's
 tree script and then moves each SRAM's clock pins to a tap of their own on
 the trunk (below).
 
@@ -219,11 +231,20 @@ Hand-off set
 ``handoff_4_0/`` holds the LEF, Liberty at slow, typical and fast, an SDC
 for each mode at 6.25 ns, the chain description with the test set-up of 4.0,
 the spare list and the checksums of the GDS, netlist and SPEF. The sign-off's
-rebuilt check holds all 11 equal to the rebuild.
+rebuilt check holds all 11 equal to the rebuild. The SDCs and Liberty views
+carry the release of ``fabric_rst_n``: its input delay against ``fabric_clk``,
+and its recovery and removal arcs.
 
 Open items and known weaknesses
 -------------------------------
 
+- The sign-off's sdc check passes constraints that give a port named in the
+  limits no input delay, as the constraints before the fix of
+  ``fabric_rst_n`` did. ``make v4_0-reset-release`` stands in for it.
+- The Liberty views carry a hold arc of ``fabric_rst_n`` against
+  ``core_clk``, which the block's constraints do not check, since the release
+  reaches the core domain through a reset synchronizer. The chip's timing
+  must treat it as a crossing.
 - The gate enables and the butterflies close only after the tree stage's
   repair: synthesis and placement time them with ideal clocks, which leave
   out the falling-edge gates' 0.75 ns lead and read the butterflies

@@ -15,14 +15,18 @@ release 1.0's order. One change is seen at the ports:
   through the TAP and picks its pattern set.
 
 The ports keep 4.0's names, directions and widths, and no value in the
-register map changes. Releases 1.0 (commit debbc64), 1.1 (commit 997b3c6),
-2.0 (commit 91f87e9), 3.0 (commit 26aeb5a) and 4.0 (figures at commit
-6d9943c) stay as released, and ``make signoff`` rebuilds and signs off all
-six.
+register map changes. ``make signoff`` rebuilds and signs off releases 4.0
+and 5.0. Releases 1.0 (commit debbc64), 1.1 (commit 997b3c6), 2.0 (commit
+91f87e9) and 3.0 (commit 26aeb5a) stay as released and build at commit
+d2bd1c7.
 
 The figures below come from sign-off run 27 (``--record``, SIGNOFF PASS with 31 checks passed)
 on the layout that commit 84b3208 builds, and from the own checks and records
-on the same layout.
+on the same layout. The constraints now time the release of ``fabric_rst_n``
+against ``fabric_clk``. Sign-off run 36 (``--record``) on the same layout with
+those constraints passed with the same timing, power and area figures, and
+its hand-off constraints and Liberty views carry the release's checks (run
+record Release of fabric_rst_n timed against fabric_clk).
 
 How it was made
 ---------------
@@ -30,7 +34,8 @@ How it was made
 ``rtl/`` and ``tb/`` stay as they are. The patches of 1.1 to 4.0 and then
 ``eco/rtl_5_0.patch`` turn a copy of the RTL into 5.0's; that patch changes
 only the IDCODE. ``eco/bench_5_0.patch`` changes only the register package.
-The constraints are 4.0's. Synthesis and every stage before the clock tree
+The constraints are 4.0's, and synthesis and the layout stages up to the
+repair rounds read them as the layout was built. Synthesis and every stage before the clock tree
 also read the clock latency that the tree will give
 (``constraints/v5_0/expected_latency.sdc``), generated from 4.0's routed
 tree. The layout runs under ``build/v5_0`` with 5.0's own floorplan, grid,
@@ -241,20 +246,21 @@ Hand-off set
 at slow, typical and fast, an SDC for each mode at 6.25 ns, the chain
 description with the test set-up of 5.0, the spare list and the checksums
 of the GDS, netlist and SPEF. The sign-off's rebuilt check holds all 11
-equal to the rebuild. The integration notes give the outline, the pins by
+equal to the rebuild. The SDCs and Liberty views carry the release of
+``fabric_rst_n``: its input delay against ``fabric_clk``, and its recovery
+and removal arcs. The integration notes give the outline, the pins by
 edge, the supply taps and the slot that the part fits.
 
 Open items and known weaknesses
 -------------------------------
 
-- One clean clone of commit 570ed61 rebuilt and signed off all six
-  releases (runs 29 and 31) and passed the sign-off's ``--release`` run on
-  5.0 (run 32, runs/release_5_0.rst). The run was made in two parts, and
-  in the second the views and own checks of 3.0, 4.0 and 5.0 ran beside
-  the earlier releases' sign-offs, one whole sign-off at a time, because
-  the make file's order takes about eight hours on that machine. One
-  uninterrupted ``make signoff`` call of the six releases has not been
-  run.
+- The sign-off's sdc check passes constraints that give a port named in the
+  limits no input delay, as the constraints before the fix of
+  ``fabric_rst_n`` did. ``make v5_0-reset-release`` stands in for it.
+- The Liberty views carry a hold arc of ``fabric_rst_n`` against
+  ``core_clk``, which the block's constraints do not check, since the release
+  reaches the core domain through a reset synchronizer. The chip's timing
+  must treat it as a crossing.
 - The SRAM read paths keep the least slack, and they rest on the SRAMs'
   lead: a first routing at 0.2 ns of lead missed by 0.016 ns. The lead of
   0.25 ns leaves the skew at the figure below, against 0.6 ns.
