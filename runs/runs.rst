@@ -13,7 +13,9 @@ on release 2.0, the rows of ``xpic_2_0`` (run record Release 2.0 area
 recovery), and sign-off run 21, on release 3.0, the rows of ``xpic_3_0`` (run
 record Release 3.0 power recovery), and sign-off run 24, on release 4.0, the
 rows of ``xpic_4_0`` (run record Timing of release 4.0). Release 4.0's rows
-are at 6.25 ns.
+are at 6.25 ns. Sign-off runs 36 and 37 (``--record``) rewrote the rows of ``xpic_5_0`` and
+``xpic_4_0`` with the constraints that time the release of ``fabric_rst_n``
+(run record Release of fabric_rst_n timed against fabric_clk).
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +410,78 @@ are at 6.25 ns.
    * - release 5.0 run 32, ``--release``, the clean clone of runs 29 and 31
      - 570ed61
      - release bars of 5.0, SIGNOFF PASS, 32 checks, 2,680 s
+     - +0.153
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 912,213
+   * - reset release run 33, the sign-off's sdc check before the fix
+     - d2bd1c7 with the locked limits of ``fabric_rst_n``
+     - 5.0's layout rebuilt in a clone: ``--only sdc`` PASS, 40 of 40 items, 531 s; ``--early`` on the stitched DEF, sdc PASS, the constrained check's note naming ``fabric_rst_n`` as timed by a max delay alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - reset release run 34, 5.0 timed with the mended constraints
+     - a738d65
+     - ``--only slack,sdc,constrained,exceptions`` on 5.0's rebuilt layout (GDS, netlist and SPEF equal to the committed checksums): every item passed; ``fabric_rst_n`` removal +0.244 ns at fast, recovery +5.019 ns at slow over 43 bus registers
+     - +0.153
+     - 0
+     - +0.083
+     - 
+     - 
+     - 912,213
+   * - reset release run 35, 4.0 timed with the mended constraints
+     - a738d65
+     - the same on 4.0's rebuilt layout: every item passed; ``fabric_rst_n`` removal +0.091 ns at fast, recovery +7.359 ns at slow over 43 bus registers
+     - +0.170
+     - 0
+     - +0.086
+     - 
+     - 
+     - 917,390
+   * - reset release run 36, sign-off of 5.0 with the mended constraints, ``--record``
+     - b7f3e4c
+     - SIGNOFF PASS, 31 checks, 1,686 s; rebuilt 11 of 11; the record's exceptions figures rewritten
+     - +0.153
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 912,213
+   * - reset release run 37, sign-off of 4.0 with the mended constraints, ``--record``
+     - 408c7cc
+     - SIGNOFF FAIL, 30 passed: frozen found no release 1.0 final DEF, which had left the build; 1,573 s
+     - +0.170
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 917,386
+   * - reset release run 38, sign-off of 4.0, frozen against ``make v1_0-reference``
+     - ad4a72b
+     - SIGNOFF PASS, 32 checks, record and frozen included, 1,459 s
+     - +0.170
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 917,386
+   * - reset release run 39, clean clone, ``make signoff``
+     - ad4a72b
+     - 4.0 and 5.0 SIGNOFF PASS, 32 checks each, rebuilt 11 of 11 and record 19 of 19, 6,919 s in all
+     - +0.153 (5.0)
+     - 0
+     - +0.083 (5.0)
+     - 0
+     - 0
+     - 912,213 (5.0)
+   * - reset release run 40, ``--release`` on 5.0, the clone of run 39
+     - ad4a72b
+     - release bars of 5.0, SIGNOFF PASS, 32 checks, no pending row, 1,587 s
      - +0.153
      - 0
      - +0.083

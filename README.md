@@ -30,19 +30,21 @@ and [doc/xpic_units_2_0.png](doc/xpic_units_2_0.png), and
 [doc/xpic_units.png](doc/xpic_units.png) show release 1.0's layout of
 sign-off run 8, which release 1.1 keeps.
 
-**Status: Release 5.0 (figures at commit d7729ec, layout inputs those
-of 84b3208), Release 4.0 (figures at commit 6d9943c, layout inputs those of
-25e4098), Release 3.0 (commit 26aeb5a, build inputs those of fa42892),
-Release 2.0 (commit 91f87e9), Release 1.1 (commit 997b3c6) and Release 1.0
-(commit debbc64).** All six are signed off and released. One clean clone
-of commit 570ed61, whose build folder started empty, rebuilt and signed off
-all six releases, each with its views equal to the committed ones (runs 29
-and 31), and the sign-off's `--release` run on 5.0 passed in that clone (run
-32: SIGNOFF PASS, 32 checks, the figures of run 27). The clone's run was
-made in two parts, and in the second the later releases' views and own
-checks ran beside the earlier ones' sign-offs, one whole sign-off at a time,
-since the make file's order takes about eight hours on that machine
-(runs/release_5_0.rst).
+**Status: Release 5.0 and Release 4.0 are in the build and signed off again
+with constraints that time the release of `fabric_rst_n` against
+`fabric_clk` (sign-off runs 36 and 38, commit ad4a72b, on the layouts of commits
+84b3208 and 25e4098, unchanged). Releases 3.0 (commit 26aeb5a), 2.0 (commit
+91f87e9), 1.1 (commit 997b3c6) and 1.0 (commit debbc64) stay as released
+and have left the build: they build and sign off at commit d2bd1c7, and
+their hand-off constraints do not time the release of `fabric_rst_n`.**
+Up to commit d2bd1c7 every release bounded `fabric_rst_n` as an
+asynchronous reset, so no mode checked the recovery and removal of the 43
+bus slave registers that it clears without a synchronizer. Its input delay
+against `fabric_clk` now times them. Both layouts meet them with the
+margins of [runs/reset_release.rst](runs/reset_release.rst) and needed no
+ECO. A clean clone of commit ad4a72b rebuilt and signed off both releases
+with `make signoff` (run 39), and the `--release` run on 5.0 passed there
+(run 40).
 
 Release 5.0 is the portrait part for the processor's row floorplan: release
 4.0's function at 160 MHz, IDCODE `0x60001001`, in a core of 1,738.56 x
@@ -55,7 +57,8 @@ on power (99.76 mW, at most 105.7) and cell area included. Setup is
 ([runs/floorplan_5_0.rst](runs/floorplan_5_0.rst)) compares the macro
 arrangements, and the release notes ([doc/release_5_0.rst](doc/release_5_0.rst))
 give what changed, the slack, power and area against 4.0 and what stays
-open.
+open. Sign-off run 36 on the same layout, with the constraints that time
+the release of `fabric_rst_n`, gave the same figures.
 
 Release 4.0 is the 160 MHz speed grade: release 3.0's function and clock
 gates at 6.25 ns, IDCODE `0x50000001`, on a new layout on all layers in
@@ -72,6 +75,16 @@ the paths fixed by class, the slack and power against 3.0 and what stays
 open, the run record [runs/timing_4_0.rst](runs/timing_4_0.rst) the
 figures behind them, and [runs/release_4_0.rst](runs/release_4_0.rst) the
 clean-clone rebuild of all five releases and the release run of 4.0.
+Sign-off run 38 on the same layout, with the constraints that time the
+release of `fabric_rst_n`, gave the same figures.
+
+Releases 3.0, 2.0, 1.1 and 1.0 below are described as released. Their make
+files (`flow/release_1_1.mk`, `flow/release_2_0.mk`,
+`flow/release_3_0.mk`, and release 1.0's rules in the make file and
+`flow/backend.mk` of that commit), the scripts that only they use, such as
+release 1.1's metal ECO (`flow/eco_1_1.tcl` with `tools/eco.mk` and
+`tools/eco_hook.tcl`), and every make target that their paragraphs and
+tables name run at commit d2bd1c7.
 
 Release 3.0 has release 2.0's function with clock gates in front of the
 registers that idle through most of the workload, reads IDCODE
@@ -123,8 +136,8 @@ taken, the figures and what stays open.
 
 Release 1.0's figures come from sign-off run 8 on the layout that the scripts
 of commit 016f178 build, and a clean clone of debbc64 rebuilt them (sign-off
-runs 9 and 10, [runs/release.rst](runs/release.rst)). No later commit changes
-an input of its build: `make` still rebuilds the 1.0 database, the 1.1 ECO
+runs 9 and 10, [runs/release.rst](runs/release.rst)). Up to commit d2bd1c7
+no commit changed an input of its build: `make` rebuilt the 1.0 database, the 1.1 ECO
 is a script on it, whose layout tool's own layer rule now sits behind
 `tools/eco_hook.tcl` and rebuilds the released 1.1 views byte for byte, the
 RTL and bench changes of 1.1, 2.0 and 3.0 are patches in `eco/`, and the
@@ -213,8 +226,8 @@ targets of its own:
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, every mode at slow and fast, gating checks included | 160 MHz (6.25 ns), 0.1875 ns of setup uncertainty, hold at fast too | setup +0.170 ns at slow in func, capture and mbist (SRAM read), +0.787 ns in shift; hold +0.086 ns at fast, +0.271 ns at slow; against 3.0 at 136 MHz, 0.618 ns of setup given up and 7 ps of hold gained | sign-off run 24 | closed |
-| Worst path by class | every class met, in the release notes | SRAM reads +0.168 ns, butterflies +0.569, weight unit +0.595, half cycle into launch words +0.597, gate enables +0.616, SRAM inputs +1.058, bus side +1.056, crossings +2.777, stream inputs +0.816, outputs +1.253 | `make v4_0-timing-record` on the final layout | closed |
+| Core clock, every mode at slow and fast, gating checks included | 160 MHz (6.25 ns), 0.1875 ns of setup uncertainty, hold at fast too | setup +0.170 ns at slow in func, capture and mbist (SRAM read), +0.787 ns in shift; hold +0.086 ns at fast, +0.271 ns at slow; against 3.0 at 136 MHz, 0.618 ns of setup given up and 7 ps of hold gained | sign-off run 24, the same in run 38 | closed |
+| Worst path by class | every class met, in the release notes | SRAM reads +0.168 ns, butterflies +0.569, weight unit +0.595, half cycle into launch words +0.597, gate enables +0.616, SRAM inputs +1.058, bus side +1.056, crossings +2.777, stream inputs +0.816, outputs +1.253 | `make v4_0-timing-record` on the final layout, at commit d2bd1c7, which also builds release 3.0's layout that it reads | closed |
 | Power at the workload, at 160 MHz | 105.7 mW at most (3.0's energy a cycle plus 5%) | 102.62 mW; logic +2.34 mW and the rest -0.40 mW against 3.0 scaled to 100.68 mW | sign-off run 24, goal on power | closed |
 | Utilization, outline and pins | 928,390 um2 of cells at most, 1.0's die, rows, pins and pin order | 917,390 um2, 53.73% of the rows; 0 changes to ports, pins, pin order and outline | sign-off run 24, goal and frozen | closed |
 | Clock insertion and skew at every register and SRAM pin | 3.0 ns and 0.6 ns | core_clk 2.293 ns and 0.535 ns, fabric_clk 0.512 ns and 0.022 ns | `make v4_0-backend-checks`, sign-off run 24 clocks | closed |
@@ -226,14 +239,16 @@ targets of its own:
 | Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v4_0-correlate-extraction` | closed |
 | DRC with the kit's extra rules | no marker, with its own `--out` | 0 markers from 862 rules, density not checked | sign-off DRC with its own configuration, runs/release_4_0.rst | closed |
 | Coverage and mutants | 90%; 85% and 70% | 99.05% and 98.33%; 29 of 30, 19 of 20, the two survivors killed by the wrapper's unit test | sign-off run 24, `make v4_0-gating-test v4_0-gating-test-bad` | closed |
-| Hand-off views equal to a rebuild | every kept view, SDCs and Liberty at 6.25 ns | 11 of 11 in `handoff_4_0/` | sign-off run 24, rebuilt | closed |
+| Release of `fabric_rst_n` | timed against `fabric_clk` with the bus input budget: recovery and removal at every bus slave register that it clears, in func and mbist | 43 registers; worst recovery +7.359 ns at slow, worst removal +0.091 ns at fast; the own check fails with the constraints as built | sign-off runs 35 and 38, `make v4_0-reset-release v4_0-reset-release-bad` | closed |
+| Hand-off views equal to a rebuild | every kept view, SDCs and Liberty at 6.25 ns | 11 of 11 in `handoff_4_0/`, the SDCs and Liberty views with the release of `fabric_rst_n` | sign-off run 38, rebuilt | closed |
 
 Release 5.0 against the locked limits of the 160 MHz speed grade and the
 targets of its own:
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, every mode at slow and fast, gating checks included | 160 MHz (6.25 ns), hold at fast too | setup +0.153 ns at slow, hold +0.083 ns at fast | sign-off run 27 | closed |
+| Core clock, every mode at slow and fast, gating checks included | 160 MHz (6.25 ns), hold at fast too | setup +0.153 ns at slow, hold +0.083 ns at fast | sign-off run 27, the same in run 36 | closed |
+| Release of `fabric_rst_n` | timed against `fabric_clk` with the bus input budget: recovery and removal at every bus slave register that it clears, in func and mbist | 43 registers; worst recovery +5.019 ns at slow, worst removal +0.244 ns at fast; the own check fails with the constraints as built | sign-off runs 34 and 36, `make v5_0-reset-release v5_0-reset-release-bad` | closed |
 | Worst path by class | every class met, in the release notes | SRAM reads +0.150 ns, half cycle into launch words +0.624, gate enables +0.725, butterflies +0.544, weight unit +0.548, bus side +0.797, SRAM inputs +1.118, crossings +3.349, stream inputs +0.864, outputs +1.083 | timing record of the routed layout with the flow's extraction, runs/floorplan_5_0.rst | closed |
 | Power at the workload, at 160 MHz | 105.7 mW at most | 99.76 mW (4.0: 102.62 mW) | sign-off run 27, goal on power | closed |
 | Area, outline, pins | 928,390 um2 of cells at most; core 1.37 to 1.43:1, 53% to 54% of the rows, die at most 4,410,000 um2, pins on their edges in 1.0's order; 4.0's ports | 912,213 um2, 53.48% of the rows; core 1.400:1, die 4,321,175 um2, every pin on its edge in order; 0 changes to the ports | sign-off run 27 goal and frozen, `make v5_0-backend-checks v5_0-outline-bad` | closed |
@@ -246,8 +261,8 @@ targets of its own:
 | Equivalence | full proof, fails on a bad netlist and on 4.0's IDCODE | 4,346 compare points proved; fails with the access gate tied open, and on the RTL with 4.0's IDCODE at `u_tap.data_shift[12]`, `[28]` and `[29]` | `make v5_0-equivalence v5_0-equivalence-gate-bad v5_0-equivalence-bad`, sign-off run 27 equiv | closed |
 | Flow's extraction against the sign-off's | 200 worst endpoints within 0.05 ns | worst +0.000 ns | `make v5_0-correlate-extraction` | closed |
 | DRC with the kit's extra rules | no marker, with its own `--out` | 0 markers from 862 rules on the GDS of run 27's layout, density not checked | `signoff run signoff/xpic_5_0_extra_rules.toml --only drc`, runs/release_5_0.rst | closed |
-| Hand-off views equal to a rebuild | every kept view, the LEF with the portrait outline | 11 of 11 in `handoff_5_0/` | sign-off run 27, rebuilt | closed |
-| Clean-clone `make signoff` of six releases, `--release` on 5.0 | SIGNOFF PASS for each | SIGNOFF PASS for 1.0 to 5.0 in one clean clone, each rebuilt check 11 of 11; `--release` on 5.0 SIGNOFF PASS in that clone; the run made in two parts and partly side by side, not as one `make signoff` call | runs 29, 31 and 32, runs/release_5_0.rst | closed |
+| Hand-off views equal to a rebuild | every kept view, the LEF with the portrait outline | 11 of 11 in `handoff_5_0/`, the SDCs and Liberty views with the release of `fabric_rst_n` | sign-off run 36, rebuilt | closed |
+| Clean-clone `make signoff` of the releases in the build, `--release` on 5.0 | SIGNOFF PASS for each | SIGNOFF PASS for 4.0 and for 5.0 in one `make signoff` call in a clean clone of ad4a72b, 6,919 s, each rebuilt check 11 of 11 and record 19 of 19; `--release` on 5.0 SIGNOFF PASS, 32 checks, no pending row, in that clone | runs 39 and 40, runs/reset_release.rst | closed |
 
 ## Using the repository
 
@@ -256,104 +271,71 @@ You need the installed tools that the project runs: the sign-off command
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, KLayout, Python 3
 with numpy, and the IHP SG13G2 PDK with `PDK_ROOT` and `FLOW_HOME` set.
 
-The test command is `make ci`. It runs the sign-off's lock, design, bench,
-coverage and mutation checks, the reference model's checks, the flow through
-global placement and scan stitching with the placed-design checks, the
-equivalence check of the stitched netlist with the RTL, the early sign-off
-on the placed DEF, and for releases 1.1, 2.0, 3.0, 4.0 and 5.0 the patches,
-their register packages and their benches, 4.0's and 5.0's at 6.25 ns. CI
-calls it from `.ci/run`.
+The test command is `make ci`. It runs the reference model's checks, the
+patches, register packages and benches of releases 4.0 and 5.0 at 6.25 ns
+with the sign-off's lock, design and bench checks, coverage and mutants on
+5.0, the clock gates' unit test and its failure on a broken wrapper, and
+5.0's flow through global placement and scan stitching with the equivalence
+proof of the stitched netlist and the early sign-off on its DEF. CI calls it
+from `.ci/run`.
 
 | Target | What it does |
 |---|---|
-| `make synth` | synthesis, with cells counted by unit |
-| `make dplace` | floorplan, power grid, scan swap, global placement, scan stitching, spare cells, detailed placement |
-| `make cts route eco final gds` | clock tree, routing, ECO rounds (the last on the sign-off's extraction), final layout, GDS |
-| `make views` | the hand-off set in `build/handoff/`, with the GDS, netlist and SPEF of each corner that it hashes |
-| `make handoff` | copies a new hand-off set into `handoff/` |
-| `make backend-checks backend-bad-cases` | clock insertion and skew, hold-buffer share, utilization and scan enable arrival, and their failure on broken layouts |
-| `make correlate-extraction` | the flow's extraction against the sign-off's on the 200 worst endpoints |
-| `make final-netsim` | final-netlist simulations without delays: scan shift, reset, MBIST through the TAP, scan write-then-read through the macro pins, and each on a broken netlist |
-| `make sdf-sim sdf-sim-bad` | scan shift, MBIST, reset and scan write-then-read of the final netlist with the delays of the slow and fast corners, and the failure of shift and MBIST on broken delays |
-| `make signoff-mbist` | power and IR drop over the MBIST run |
-| `make equivalence-final equivalence-final-bad` | the equivalence tool's full proof of the final netlist against the RTL, and its failure on two bad inputs |
-| `make signoff` | everything above but `handoff` and `correlate-extraction`, then the whole sign-off of 1.0, then `make v1_1-signoff`, `make v2_0-signoff`, `make v3_0-signoff`, `make v4_0-signoff` and `make v5_0-signoff` |
-| `make v1_1-views` | release 1.1: patched sources, their synthesis, the ECO stage on the 1.0 final database, the final stage and the hand-off set in `build/v1_1/` |
-| `make v1_1-handoff` | copies a new 1.1 hand-off set into `handoff_1_1/` |
-| `make v1_1-backend-checks v1_1-netsim v1_1-sdf-sim v1_1-equivalence v1_1-equivalence-bad` | the own checks, the netlist simulations with and without delays, and the equivalence proof on release 1.1 with its failure on a miswired spare |
-| `make v1_1-signoff` | all of the 1.1 line above, then the whole sign-off of 1.1 (`signoff/xpic_1_1.toml`) |
-| `make v2_0-views` | release 2.0: patched sources, their synthesis, every layout stage in `build/v2_0/`, the final stage and the hand-off set |
-| `make v2_0-handoff` | copies a new 2.0 hand-off set into `handoff_2_0/` |
-| `make v2_0-backend-checks v2_0-spares-bad` | the own checks on the 2.0 layout, utilization held at 54% at most and spare reach among them, and the spare check's failure on a broken layout |
-| `make v2_0-netsim v2_0-sdf-sim v2_0-mbist v2_0-equivalence v2_0-equivalence-bad v2_0-correlate-extraction` | the netlist simulations with and without delays, power and IR over the MBIST run, the equivalence proof with its failure against the 1.1 RTL, and the extraction check, on release 2.0 |
-| `make v2_0-signoff` | the 2.0 lines above but the extraction check, then the whole sign-off of 2.0 (`signoff/xpic_2_0.toml`) |
-| `make v2_0-pictures` | the two pictures of the 2.0 layout |
-| `make v3_0-views` | release 3.0: patched sources with the clock gates, their synthesis, every layout stage in `build/v3_0/`, the final stage with OpenROAD's extraction, and the hand-off set |
-| `make v3_0-handoff` | copies a new 3.0 hand-off set into `handoff_3_0/` |
-| `make v3_0-backend-checks v3_0-spares-bad` | the own checks on the 3.0 layout, and the spare check's failure on a broken layout |
-| `make v3_0-netsim v3_0-sdf-sim v3_0-mbist v3_0-equivalence v3_0-equivalence-gate-bad v3_0-equivalence-bad v3_0-correlate-extraction` | the netlist simulations with and without delays, power and IR over the MBIST run, the equivalence proof with its failures on a netlist with a gate tied open and on the RTL with 2.0's IDCODE, and the extraction check, on release 3.0 |
-| `make v3_0-power` | the flow's own power at the workload's activity on the 3.0 final layout, or on the stage that `V30_POWER_STAGE` names |
-| `make power-workload power-workload-bad` | the same on any database (`POWER_DATABASE`, `POWER_SOURCES`, `POWER_DIR`), and its check's failure on a wrong scope and a cut trace |
-| `make v3_0-signoff` | the 3.0 lines above but the extraction check and the flow's power, then the whole sign-off of 3.0 (`signoff/xpic_3_0.toml`) |
-| `make v3_0-pictures` | the two pictures of the 3.0 layout |
-| `make v4_0-views` | release 4.0: patched sources, their synthesis and every layout stage at 6.25 ns in `build/v4_0/`, the SRAM clock taps in the tree stage, the final stage and the hand-off set |
-| `make v4_0-handoff` | copies a new 4.0 hand-off set into `handoff_4_0/` |
-| `make v4_0-timing-record` | the timing record at 6.25 ns by class of path: release 3.0's final layout and a 4.0 stage (`V40_RECORD_STAGE`, `V40_RECORD_TREE`, `V40_RECORD_SPEF`) |
-| `make v4_0-backend-checks v4_0-spares-bad v4_0-netsim v4_0-sdf-sim v4_0-mbist v4_0-equivalence v4_0-equivalence-gate-bad v4_0-equivalence-bad v4_0-correlate-extraction v4_0-power` | the 3.0 lines above on release 4.0, the simulations and the power at 6.25 ns, and the bad RTL with 3.0's IDCODE |
-| `make v4_0-signoff` | the 4.0 lines above but the record, the extraction check and the flow's power, then the whole sign-off of 4.0 (`signoff/xpic_4_0.toml`) |
-| `make v4_0-pictures` | the two pictures of the 4.0 layout |
 | `make v5_0-views` | release 5.0, the portrait part: patched sources, their synthesis with the expected clock latency, every layout stage at 6.25 ns in `build/v5_0/` (turned macro pairs, SRAM clock latency target, repeaters of the MBIST enable), the final stage and the hand-off set; `V50_ARRANGEMENT=staggered` and `V50=build/...` rebuild the floorplan record's other arrangement in a folder of its own |
 | `make v5_0-handoff` | copies a new 5.0 hand-off set into `handoff_5_0/` |
+| `make v5_0-early v5_0-equivalence-stitched` | the stitched layout's DEF for the early sign-off, and the equivalence proof of the stitched netlist |
 | `make v5_0-probe v5_0-timing-record v5_0-ideal-record` | the floorplan record's global route, congestion and wire length, and the placement's timing by class with the expected latency and with ideal clocks |
 | `make v5_0-expected-latency` | writes `constraints/v5_0/expected_latency.sdc` from 4.0's routed tree |
-| `make v5_0-backend-checks v5_0-outline-bad v5_0-spares-bad v5_0-netsim v5_0-sdf-sim v5_0-mbist v5_0-equivalence v5_0-equivalence-gate-bad v5_0-equivalence-bad v5_0-correlate-extraction` | the 4.0 lines above on release 5.0, with the outline and pin-edge check and its failure on 4.0's layout, and the bad RTL with 4.0's IDCODE |
-| `make v5_0-signoff` | the 5.0 lines above but the records and the extraction check, then the whole sign-off of 5.0 (`signoff/xpic_5_0.toml`) |
+| `make v5_0-backend-checks v5_0-outline-bad v5_0-spares-bad` | clock insertion and skew, hold-buffer share, utilization, scan enable arrival, spare reach, and the outline and pin edges against 4.0's pins, with the outline check's failure on 4.0's layout and the spare check's on a broken one |
+| `make v5_0-reset-release v5_0-reset-release-bad` | the release of `fabric_rst_n` timed against `fabric_clk` at every bus slave register, in func and mbist, and the check's failure with the constraints as the layout was built |
+| `make v5_0-netsim v5_0-sdf-sim v5_0-mbist` | final-netlist simulations of scan shift, reset, MBIST through the TAP and scan write-then-read, without delays and with those of slow and fast, each also on a broken netlist or broken delays; power and IR over the MBIST run |
+| `make v5_0-equivalence v5_0-equivalence-gate-bad v5_0-equivalence-bad` | the equivalence proof of the final netlist, and its failures with a gate tied open and on the RTL with 4.0's IDCODE |
+| `make v5_0-gating-test v5_0-gating-test-bad` | the clock gates' unit test, and its failure on a broken wrapper |
+| `make v5_0-correlate-extraction v5_0-power` | the flow's extraction against the sign-off's on the 200 worst endpoints, and the flow's own power at the workload |
+| `make v5_0-signoff` | the views, own checks with their bad cases, reset-release check, netlist simulations, MBIST power, equivalence proofs and gating tests above, then the whole sign-off of 5.0 (`signoff/xpic_5_0.toml`) |
 | `make v5_0-pictures` | the two pictures of the 5.0 layout |
-| `make picture picture-units` | the two layout pictures, from the final DEF |
+| `make v4_0-views v4_0-handoff` and the same targets with `v4_0-` | release 4.0 at 6.25 ns in `build/v4_0/`, in 1.0's outline, with the SRAM clock taps in the tree stage; its bad equivalence case is the RTL with 3.0's IDCODE, and it has no outline case |
+| `make v1_0-reference` | release 1.0's synthesis, floorplan and power grid, rebuilt with the constraints as 1.0 was built, whose DEF holds the outline, rows and pins that 4.0's frozen check compares with |
+| `make v4_0-signoff` | the 4.0 targets as for 5.0 and `make v1_0-reference`, then the whole sign-off of 4.0 (`signoff/xpic_4_0.toml`) |
+| `make power-workload power-workload-bad` | the flow's own power on any database (`POWER_DATABASE`, `POWER_SOURCES`, `POWER_DIR`), and its check's failure on a wrong scope and a cut trace |
+| `make signoff` | `make v4_0-signoff`, then `make v5_0-signoff` |
 | `make ci` | everything that CI runs |
 
 A stage is redone only when the content of its inputs changes. Build
 products go to `build/`, which is never committed. The runs repeat exactly
-at the fixed eight threads. A full `make signoff` now rebuilds and signs off
-all six releases. The last complete clean-clone run covered five (run 25,
-commit 50e20b0, runs/release_4_0.rst): it took 8,329 s (139 minutes) at
-eight threads, with 1,632 s for 1.0 (its synthesis and layout included),
-1,129 s for 1.1, 1,672 s for 2.0, 1,946 s for 3.0 and 1,950 s for 4.0, while
-another four-thread run shared the machine for most of it. The clean clone
-of commit 570ed61 (runs 29 and 31, runs/release_5_0.rst), on a machine
-about three times slower, took 4,806 s for 1.0 and 3,826 s for 1.1, each
-with its views, own checks and sign-off; for 2.0 to 5.0 the sign-offs took
-2,000, 2,153, 2,222 and 2,990 s and the views and own checks 2,741 to
-3,335 s each, run beside the sign-off before. Run one after another, the
-parts add up to about 8.4 hours there; run 31 took 3.1 hours for 2.0 to 5.0
-with the overlap, and the `--release` run on 5.0 2,680 s. Earlier clean-clone runs
-of fewer releases are in the release run records of 1.0 to 3.0.
+at the fixed eight threads. A full `make signoff` rebuilds
+and signs off releases 4.0 and 5.0 and builds release 1.0's outline
+reference for 4.0's frozen check. In a clean clone of commit ad4a72b with
+an empty build folder (run 39, runs/reset_release.rst) it took 6,919 s at
+eight threads: 3,321 s for 4.0 and 3,591 s for 5.0, each with its synthesis,
+layout, views, own checks and whole sign-off (1,459 s and 1,686 s for the
+two sign-offs alone in the working build, runs 38 and 36). The same work
+took 5,557 s for 4.0 and 6,257 s for 5.0 on the machine of run 31.
 
 ## Hand-off set
 
-`handoff/` holds the views for the chip team, each generated by `make views`
-and headed so: the abstract (LEF), Liberty at slow, typical and fast, one SDC
-per mode (func, shift, capture, mbist), the chain description with the test
-set-up, and the spare cells with their locations. The register map is
-`doc/registers.toml`, from which the interface specification's table and the
-bench's register package are checked (`make ci` runs the check, and the
-bench's `regmap` test reads every register's reset value and access over the
-bus against it). The GDS, the final netlist and the SPEF of each corner are
-build products that the repository does not keep, since they are large and
-any rebuild gives them again; `handoff/checksums.sha256` holds their SHA-256.
-The sign-off's rebuilt check holds every kept file, the checksums included,
-equal to the rebuild (11 of 11 in sign-off run 8). The integration notes say
-which constraint lines the chip team replaces.
+`handoff_5_0/` holds release 5.0's views for the chip team, each generated
+by `make v5_0-views` and headed so: the abstract (LEF), Liberty at slow,
+typical and fast, one SDC per mode (func, shift, capture, mbist), the chain
+description with the test set-up, and the spare cells with their locations.
+`handoff_4_0/` holds release 4.0's in the same form, from `make v4_0-views`.
+The register map is `doc/registers.toml`, from which the interface
+specification's table and the bench's register package are checked (`make
+ci` runs the check, and the bench's `regmap` test reads every register's
+reset value and access over the bus against it). The GDS, the final netlist
+and the SPEF of each corner are build products that the repository does not
+keep, since they are large and any rebuild gives them again;
+`checksums.sha256` in each folder holds their SHA-256. The sign-off's
+rebuilt check holds every kept file, the checksums included, equal to the
+rebuild (11 of 11 in sign-off runs 36 and 38). The SDCs time the release of
+`fabric_rst_n` against `fabric_clk`, and the integration notes say which
+constraint lines the chip team replaces and which checks it must keep.
 
-Release 3.0's views are in `handoff_3_0/`, built by `make v3_0-views` and
-held equal to the rebuild by the 3.0 sign-off's rebuilt check, with its own
-chains and spares. Release 1.1's views are in `handoff_1_1/`, in the same form, built by
-`make v1_1-views` and held equal to the rebuild by the 1.1 sign-off's
-rebuilt check. Its spare list leaves out the five spares that the ECO took,
-and its chain description states the inverted `chan_freeze` bits. Release
-2.0's views are in `handoff_2_0/`, built by `make v2_0-views` and held equal
-to the rebuild by the 2.0 sign-off's rebuilt check, with its own chains and
-spares.
+`handoff/` (1.0), `handoff_1_1/`, `handoff_2_0/` and `handoff_3_0/` hold the
+views of the earlier releases as released. They build at commit d2bd1c7, and
+their SDCs bound `fabric_rst_n` as an asynchronous reset and do not time its
+release. Release 1.1's spare list leaves out the five spares that its ECO
+took, and its chain description states the inverted `chan_freeze` bits.
 
 ## Production test
 
@@ -380,7 +362,8 @@ follow their enables in capture, so their pattern generator must model them:
   netlist with and without delays.
 - No pattern set and no fault coverage figure were produced, because the
   machine has no pattern generator. The chain description in
-  `handoff/xpic_chains.txt` is the pattern generator's input, with the TAP
+  `handoff_5_0/xpic_chains.txt` (and its counterpart in each release's
+  folder) is the pattern generator's input, with the TAP
   sequence, the states of `scan_enable`, the resets and the clocks in shift
   and capture, and the tester cycle. The spare cells lie on no chain and are
   not tested.
@@ -398,6 +381,7 @@ follow their enables in capture, so their pattern generator must model them:
 - [doc/release_2_0.rst](doc/release_2_0.rst): release notes of Release 2.0
 - [doc/release_3_0.rst](doc/release_3_0.rst): release notes of Release 3.0
 - [doc/release_4_0.rst](doc/release_4_0.rst): release notes of Release 4.0
+- [doc/release_5_0.rst](doc/release_5_0.rst): release notes of Release 5.0
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   the tests that cover them
 - [runs/](runs/): the run table (runs/runs.rst) and a record of each run
@@ -418,9 +402,44 @@ changes only the IDCODE and the core period of the design description.
 
 ## Open items
 
-Nothing that the requirements or the locked limits ask for is open, and the
-sign-off has no pending row in any release. These weaknesses are known and
-stay listed:
+Releases 4.0 and 5.0, the two in the build, have no open item against the
+requirements or the locked limits, and no pending row. These items are open
+or known and stay listed:
+
+- tool: the sign-off's sdc check (signoff 1.6d) passes constraints that give
+  a port named in the limits' port entries no input delay, so long as a
+  max delay bounds the port: with the limits that name `fabric_rst_n`, it
+  passed the constraints of d2bd1c7, which gave that port none, 40 of 40
+  items (run 33), and only the constrained check's note named the port. It
+  cannot be the check that fails before the fix. `make v5_0-reset-release
+  v5_0-reset-release-bad` (and the 4.0 pair) stand in for it: every bus
+  slave register that `fabric_rst_n` clears must have a recovery and a
+  removal check started by `fabric_clk`, and the check fails with the
+  constraints as the layouts were built. No pending row is kept for it,
+  since nothing fails under such a row.
+- Releases 1.0, 1.1, 2.0 and 3.0 were not signed off again with the
+  constraints that time the release of `fabric_rst_n`. They left the build
+  and CI, build and sign off at commit d2bd1c7, and their hand-off
+  constraints bound `fabric_rst_n` as an asynchronous reset, so their
+  release is not timed at the bus slave's registers.
+- The own checks' bad cases for the clock, hold-buffer, utilization and scan
+  enable checks (`backend-bad-cases`) ran on release 1.0's layout and left
+  the build with it. The checks themselves run on 4.0 and 5.0, whose make
+  files show the spare, outline and reset-release checks failing on broken
+  inputs.
+- CI no longer runs the placed-design checks (`flow/check_placed.tcl` and
+  `flow/check_constraints.tcl`, with the broken placement that must fail
+  them). They are written for release 1.0's floorplan and left CI with it:
+  run on 5.0's stitched layout, the placed check fails its macro arrangement
+  and pin items, which describe 1.0's landscape floorplan. CI runs 5.0's flow
+  to stitching with the equivalence proof and the early sign-off instead.
+- The Liberty views of 4.0 and 5.0 carry a hold arc of `fabric_rst_n`
+  against `core_clk`, which the block's constraints do not check, since the
+  release reaches the core domain through a reset synchronizer. The chip's
+  timing must treat it as a crossing.
+- The layout stages of 4.0 and 5.0 read the constraints as the layouts were
+  built (`constraints/v4_0/as_built`), so that both layouts rebuild
+  unchanged. A new layout should read the current constraints.
 
 - Release 1.0 stays at 54.87% of the rows, as released, against the
   specification's 54%, and its farthest 1% of the placed cells lie 154 to
@@ -492,12 +511,7 @@ stay listed:
 - runs/release.rst lists the other notes of the release run: crossings
   listed with a reason and not verified, static IR with ideal supplies, and
   the router checker's skipped rules.
-- The six releases' clean-clone rebuild was made in two parts, in the
-  same clone and build folder, and its second part ran the make file's
-  targets and sign-off commands with the later releases' views and own
-  checks beside the earlier sign-offs. One uninterrupted `make signoff`
-  call of all six releases has not been run since 5.0 was added; on the
-  machine of runs 29 and 31 it would take about eight hours. Release 5.0's SRAM read paths rest on the SRAMs'
+- Release 5.0's SRAM read paths rest on the SRAMs'
   0.25 ns lead, its tap delays in the tree script were measured on its own
   tree, and its flow-control and bus pins lie up to 1.9 mm from their
   registers at placement, within their budgets (doc/release_5_0.rst).
