@@ -209,17 +209,17 @@ Figures
 Power by class against 3.0's, from ``flow/report_power.py`` on sign-off run
 24 (runs/power_4_0.txt), with 3.0's figures scaled to 160 MHz:
 
-=============  ======  =================  ======
-Class          4.0     3.0 at 160 MHz     Change
-=============  ======  =================  ======
-Macros         39.85   39.90              -0.05
-Registers      29.85   30.08              -0.23
-Clock tree     13.03   13.16              -0.13
-Clock gates     0.30    0.30               0.00
-Logic          19.01   16.67              +2.34
-Spares          0.58    0.57              +0.01
-Total         102.62  100.68              +1.94
-=============  ======  =================  ======
+=============  ======  ==============  ======
+Class          4.0     3.0 at 160 MHz  Change
+=============  ======  ==============  ======
+Macros         39.85   39.90           -0.05
+Registers      29.85   30.08           -0.23
+Clock tree     13.03   13.16           -0.13
+Clock gates    0.30    0.30            0.00
+Logic          19.01   16.67           +2.34
+Spares         0.58    0.57            +0.01
+Total          102.62  100.68          +1.94
+=============  ======  ==============  ======
 
 The energy a cycle rises 1.9%, almost all of it in the logic, whose cells
 synthesis and repair size up for 6.25 ns. The SRAM taps add 14 buffers and
