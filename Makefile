@@ -25,7 +25,8 @@ include flow/release_5_0.mk
 
 # Everything that CI runs: the model's own checks, the function checks of releases 4.0 and 5.0, with
 # coverage and mutants on 5.0, and release 5.0's flow through placement and scan stitching with the
-# equivalence proof of the stitched netlist and the early sign-off on its DEF
+# placed-design checks of the stitched layout and their broken cases, the equivalence proof of the
+# stitched netlist and the early sign-off on its DEF
 SIGNOFF_JOBS := 8
 ci: ci-model ci-release-4-0 ci-release-5-0 ci-flow ci-early
 
@@ -46,7 +47,7 @@ ci-release-5-0: v5_0-sources v5_0-gating-test v5_0-gating-test-bad
 	python3 model/registers.py --revision 5.0 --package build/v5_0/src/tb/xpic_regmap_pkg.sv
 	signoff run signoff/xpic_5_0.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_5_0
 
-ci-flow: v5_0-equivalence-stitched
+ci-flow: v5_0-placed-checks v5_0-placed-checks-bad v5_0-equivalence-stitched
 
 ci-early: v5_0-early
 	signoff run signoff/xpic_5_0.toml --early $(V50)/early/xpic.def -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -124,6 +124,63 @@ v5_0-equivalence-stitched: $(V50)/stitch/xpic.odb $(V50)/synth/xpic.v
 	$(MAKE) equivalence-final EQUIVALENCE_DATABASE=$(V50)/stitch/xpic.odb EQUIVALENCE_RTL='$(V50)/src/rtl/*.sv' \
 	    EQUIVALENCE_STAGES=$(V50)/synth/stages EQUIVALENCE_DIR=build/equivalence_stitched_v5_0
 
+# Placed-design checks of the stitched layout, which CI runs, in the work folder with the current
+# constraints: each mode's constraints against the netlist (no name that matches nothing, no unconstrained
+# endpoint, no unclocked register), and the layout against 5.0's floorplan and scan targets (utilization,
+# macro arrangement and legality, keep-outs, pin edges, routing layers, supplies and chains)
+.PHONY: v5_0-placed-checks v5_0-placed-checks-bad
+v5_0-placed-checks: $(V50)/stitch/xpic.odb | $(V50_ROOT)/build
+	@mkdir -p $(V50)/placed_checks
+	@status=0; for mode in $(MODES); do \
+	    (cd $(V50_ROOT) && MODE=$$mode DATABASE=build/stitch/xpic.odb \
+	        $(call BACKEND_LAYOUT,flow/check_constraints.tcl,build/placed_checks/constraints_$$mode.log)) || status=1; \
+	    grep -E "^(CHECK|PASS|FAIL|Idle|  )" $(V50)/placed_checks/constraints_$$mode.log | head -24; \
+	done; \
+	(cd $(V50_ROOT) && DATABASE=build/stitch/xpic.odb $(call BACKEND_LAYOUT,flow/v5_0/check_placed.tcl,build/placed_checks/placed.log)) || status=1; \
+	grep -E "^(CHECK|PASS|FAIL|checks|  )" $(V50)/placed_checks/placed.log; exit $$status
+
+# Show both checks failing: the placed check on a copy of the stitched layout with a fault for each of its
+# items, each of which must fail, and the constraint check on copies of the functional constraints with a
+# name that matches nothing, the stream outputs' output delays left out and a register clock held constant
+# without a clock gate
+V50_PLACED_BAD_ITEMS := utilization macro_arrangement macro_legality keep_outs cells_placed pins routing_layers supplies scan_chains
+V50_CONSTRAINTS_BAD_ROOT := $(V50)/constraints_bad_root
+v5_0-placed-checks-bad: $(V50)/stitch/xpic.odb tests/cases/v5_0_bad_placement.tcl | $(V50_ROOT)/build
+	@rm -rf $(V50)/placed_checks_bad && mkdir -p $(V50)/placed_checks_bad
+	@DATABASE=$(V50)/stitch/xpic.odb OUTPUT=$(V50)/placed_checks_bad/xpic.odb \
+	    $(call BACKEND_LAYOUT,tests/cases/v5_0_bad_placement.tcl,$(V50)/placed_checks_bad/break.log) || { tail -5 $(V50)/placed_checks_bad/break.log; exit 1; }
+	@grep "^Broke" $(V50)/placed_checks_bad/break.log
+	@if (cd $(V50_ROOT) && DATABASE=build/placed_checks_bad/xpic.odb $(call BACKEND_LAYOUT,flow/v5_0/check_placed.tcl,build/placed_checks_bad/placed.log)); then \
+	    grep -E "^(PASS|FAIL|checks)" $(V50)/placed_checks_bad/placed.log; echo "check_placed passed a broken placement"; exit 1; \
+	fi
+	@grep -E "^(FAIL|checks|  )" $(V50)/placed_checks_bad/placed.log
+	@for item in $(V50_PLACED_BAD_ITEMS); do \
+	    grep -qx "FAIL $$item" $(V50)/placed_checks_bad/placed.log || { echo "check_placed did not fail $$item on its fault"; exit 1; }; \
+	done
+	@echo "check_placed failed each of its $(words $(V50_PLACED_BAD_ITEMS)) items on the broken placement, as it must"
+	@rm -rf $(V50_CONSTRAINTS_BAD_ROOT) && mkdir -p $(V50_CONSTRAINTS_BAD_ROOT)
+	@cp -r $(V50_ROOT)/constraints $(V50_CONSTRAINTS_BAD_ROOT)/
+	@for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(V50_CONSTRAINTS_BAD_ROOT)/$$folder; done
+	@ln -sfn .. $(V50_CONSTRAINTS_BAD_ROOT)/build
+	@sed -i '/\$$stream_outputs$$/d' $(V50_CONSTRAINTS_BAD_ROOT)/constraints/ports.sdc
+	@! grep -q 'set_output_delay.*stream_outputs' $(V50_CONSTRAINTS_BAD_ROOT)/constraints/ports.sdc || \
+	    { echo "v5_0-placed-checks-bad: the stream outputs' output delays are still in the copy"; exit 1; }
+	@printf '%s\n' '# Broken on purpose: a name that matches nothing, and a register clock held constant without a clock gate' \
+	    'set_false_path -from [get_clocks core_clk] -to [get_pins {u_no_such_unit.q_reg/D}]' \
+	    'set_case_analysis 0 [get_pins {u_ahb.ahb_hrdata[0]$$_DFFE_PN0P_/CLK}]' >> $(V50_CONSTRAINTS_BAD_ROOT)/constraints/func.sdc
+	@if (cd $(V50_CONSTRAINTS_BAD_ROOT) && MODE=func DATABASE=build/stitch/xpic.odb \
+	    $(call BACKEND_LAYOUT,flow/check_constraints.tcl,build/placed_checks_bad/constraints_func.log)); then \
+	    grep -E "^(PASS|FAIL)" $(V50)/placed_checks_bad/constraints_func.log; echo "check_constraints passed broken constraints"; exit 1; \
+	fi
+	@grep -E "^(CHECK|FAIL|  unclocked)|not found" $(V50)/placed_checks_bad/constraints_func.log
+	@grep -c "^  unconstrained: " $(V50)/placed_checks_bad/constraints_func.log | sed 's/$$/ unconstrained endpoints named/'
+	@for item in sdc_names_func timing_setup_func; do \
+	    grep -qx "FAIL $$item" $(V50)/placed_checks_bad/constraints_func.log || { echo "check_constraints did not fail $$item"; exit 1; }; \
+	done
+	@grep -q "^  unclocked: u_ahb.ahb_hrdata\[0\]" $(V50)/placed_checks_bad/constraints_func.log || \
+	    { echo "check_constraints took the register clock held constant without a clock gate as idle"; exit 1; }
+	@echo "check_constraints failed on the broken constraints, as it must"
+
 # Timing record of the placed layout at the slow corner, each mode, with the expected latency
 V50_RECORD := $(V50)/record
 .PHONY: v5_0-timing-record
