@@ -140,14 +140,15 @@ v5_0-placed-checks: $(V50)/stitch/xpic.odb | $(V50_ROOT)/build
 	grep -E "^(CHECK|PASS|FAIL|checks|  )" $(V50)/placed_checks/placed.log; exit $$status
 
 # Show both checks failing: the placed check on a copy of the stitched layout with a fault for each of its
-# items, each of which must fail, and the constraint check on copies of the functional constraints with a
+# items, each of which must fail, and with four chain faults (a rising-edge flop ahead of a falling-edge
+# one, a lockup latch taken out, a chain ten flops short and a scan input cut), each of which it must name, and the constraint check on copies of the functional constraints with a
 # name that matches nothing, the stream outputs' output delays left out and a register clock held constant
 # without a clock gate
 V50_PLACED_BAD_ITEMS := utilization macro_arrangement macro_legality keep_outs cells_placed pins routing_layers supplies scan_chains
 V50_CONSTRAINTS_BAD_ROOT := $(V50)/constraints_bad_root
 v5_0-placed-checks-bad: $(V50)/stitch/xpic.odb tests/cases/v5_0_bad_placement.tcl | $(V50_ROOT)/build
 	@rm -rf $(V50)/placed_checks_bad && mkdir -p $(V50)/placed_checks_bad
-	@DATABASE=$(V50)/stitch/xpic.odb OUTPUT=$(V50)/placed_checks_bad/xpic.odb \
+	@DATABASE=$(V50)/stitch/xpic.odb CHAINS=$(V50)/stitch/chains.txt OUTPUT=$(V50)/placed_checks_bad/xpic.odb \
 	    $(call BACKEND_LAYOUT,tests/cases/v5_0_bad_placement.tcl,$(V50)/placed_checks_bad/break.log) || { tail -5 $(V50)/placed_checks_bad/break.log; exit 1; }
 	@grep "^Broke" $(V50)/placed_checks_bad/break.log
 	@if (cd $(V50_ROOT) && DATABASE=build/placed_checks_bad/xpic.odb $(call BACKEND_LAYOUT,flow/v5_0/check_placed.tcl,build/placed_checks_bad/placed.log)); then \
@@ -157,7 +158,11 @@ v5_0-placed-checks-bad: $(V50)/stitch/xpic.odb tests/cases/v5_0_bad_placement.tc
 	@for item in $(V50_PLACED_BAD_ITEMS); do \
 	    grep -qx "FAIL $$item" $(V50)/placed_checks_bad/placed.log || { echo "check_placed did not fail $$item on its fault"; exit 1; }; \
 	done
-	@echo "check_placed failed each of its $(words $(V50_PLACED_BAD_ITEMS)) items on the broken placement, as it must"
+	@for fault in "behind a rising-edge one" "without a lockup" "lengths [0-9.]*% apart" "scan flops are on no chain" \
+	    "chain 15 has no scan_in" "^  15 chains$$"; do \
+	    grep -q -e "$$fault" $(V50)/placed_checks_bad/placed.log || { echo "check_placed did not name the chain fault '$$fault'"; exit 1; }; \
+	done
+	@echo "check_placed failed each of its $(words $(V50_PLACED_BAD_ITEMS)) items on the broken placement, and named each chain fault, as it must"
 	@rm -rf $(V50_CONSTRAINTS_BAD_ROOT) && mkdir -p $(V50_CONSTRAINTS_BAD_ROOT)
 	@cp -r $(V50_ROOT)/constraints $(V50_CONSTRAINTS_BAD_ROOT)/
 	@for folder in flow tools signoff; do ln -sfn $(CURDIR)/$$folder $(V50_CONSTRAINTS_BAD_ROOT)/$$folder; done

@@ -77,4 +77,60 @@ foreach term [$output getITerms] {
 [$latch findITerm D] disconnect
 broke "took [$latch getName] out of its chain"
 
+# Scan chains: the chain description as stitching wrote it, each chain's flops and lockups in order
+set chains {}
+set handle [open $::env(CHAINS)]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^chain (\d+) } $line -> current]} {
+        dict set chains $current {}
+    } elseif {[regexp {^\s+lockup } $line]} {
+        dict lappend chains $current lockup
+    } elseif {[regexp {^\s+\d+ (\S+) (\S+)$} $line -> name domain]} {
+        dict lappend chains $current [list $name $domain]
+    }
+}
+close $handle
+proc flop {name} {
+    set instance [$::block findInst $name]
+    if {$instance eq "NULL"} { error "no flop $name" }
+    return $instance
+}
+proc scan_net {instance} { [$instance findITerm SCD] getNet }
+proc reconnect {instance net} {
+    set term [$instance findITerm SCD]
+    $term disconnect
+    $term connect $net
+}
+
+# Scan chains: in chain 0, swap the last falling-edge flop with the rising-edge flop behind it, so that a
+# rising-edge flop feeds a falling-edge one
+set members [dict get $chains 0]
+for {set index 0} {$index < [llength $members] - 2} {incr index} {
+    lassign [lrange $members $index [expr {$index + 2}]] first second third
+    if {"lockup" in [list $first $second $third]} continue
+    if {[lindex $first 1] eq "core_clk/fall" && [lindex $second 1] eq "core_clk/rise"} break
+}
+set falling [flop [lindex $first 0]]
+set rising [flop [lindex $second 0]]
+set next [flop [lindex $third 0]]
+lassign [list [scan_net $falling] [scan_net $rising] [scan_net $next]] into_falling into_rising into_next
+reconnect $rising $into_falling
+reconnect $falling $into_next
+reconnect $next $into_rising
+broke "swapped [$falling getName] and [$rising getName] in chain 0"
+
+# Scan chains: let chain 1 skip ten flops, which leaves it 2.2% shorter than the longest and the ten flops
+# on no chain
+set members [lsearch -all -inline -not -exact [dict get $chains 1] lockup]
+set start [flop [lindex [lindex $members 100] 0]]
+set resume [flop [lindex [lindex $members 110] 0]]
+set into_start [scan_net $start]
+[$start findITerm SCD] disconnect
+reconnect $resume $into_start
+broke "chain 1 skips [$start getName] and the nine flops behind it"
+
+# Scan chains: cut scan_in[15] off its chain
+[$block findBTerm "scan_in\[15\]"] disconnect
+broke "disconnected scan_in\[15\]"
+
 write_db $::env(OUTPUT)
