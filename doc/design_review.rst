@@ -4,7 +4,7 @@ Design review
 The block's plan was reviewed against the requirements before design work.
 Each finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A test of
-release 1.0, 1.1, 2.0 or 3.0, such as CI's placed-design and chain checks,
+release 1.0, 1.1, 2.0 or 3.0, such as the placed-design check of release 1.0's floorplan,
 runs in that release's build, at commit d2bd1c7. Findings DR-01
 to DR-10 come from the first review of the plan. Findings R2-1 to R2-4 come
 from a second reading of the plan, in which nothing was run. Findings R3-1 to
@@ -112,8 +112,13 @@ the run record Floorplan of release 5.0 and the plan.
        stood in a 784 um lane.
      - Core width derived from the columns and the central region, height
        from 54% utilization at about 1.4:1.
-     - CI's placed-design check (macros legal and inside the core,
-       utilization, shape).
+     - In CI, the placed-design check of release 5.0's stitched layout
+       (``make v5_0-placed-checks``: macros fixed, inside the core, on the
+       grid, without overlap and in 5.0's arrangement; utilization), shown
+       failing on a broken placement (``make v5_0-placed-checks-bad``). The
+       shape: the floorplan stage's own bounds on the aspect ratio and the
+       die area, and the outline check of the final layout in ``make
+       signoff``.
    * - DR-10
      - medium
      - Macro inputs from rising-edge registers fail hold at the slow corner,
@@ -129,9 +134,11 @@ the run record Floorplan of release 5.0 and the plan.
        pair load the same value and loses the rising flop's captured bit on
        unload. A flush pattern still passes.
      - In every chain the falling-edge flops come first (specification, Test).
-     - Scan stitching script, CI's chain check, and the netlist simulation
-       ``netsim-scan``, which checks that each chain's latency equals its
-       flop count.
+     - Scan stitching script, the chain item of release 5.0's placed-design
+       check in CI (``make v5_0-placed-checks``, shown failing on a
+       rising-edge flop moved ahead of a falling-edge one), and the netlist
+       simulation ``netsim-scan``, which checks that each chain's latency
+       equals its flop count.
    * - R2-2
      - high
      - A weight range of plus and minus 0.25 per component reaches only 12 dB

@@ -488,3 +488,30 @@ are at 6.25 ns. Sign-off runs 36 and 37 (``--record``) rewrote the rows of ``xpi
      - 0
      - 0
      - 912,213
+   * - placed checks run 41, CI on a clean clone
+     - 221bade
+     - ``.ci/run`` PASS in 364 s: 5.0 stitched, constraint check of every mode and placed check 9 of 9 passed, each of the nine items failed on the broken placement (one chain fault, a lockup taken out), the constraint check failed on broken constraints; stitched equivalence 4,346 points; early sign-off passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - placed checks run 42, the sign-off's sdc check tried again
+     - 221bade with the constraints as built
+     - ``--early`` on 5.0's stitched DEF: sdc PASS, 40 of 40 items, 82 s, the constrained check's note naming ``fabric_rst_n``; the 'tool:' item stays open
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - placed checks run 43, CI on a clean clone
+     - dd4bdc3
+     - ``.ci/run`` PASS in 320 s: as run 41, with the broken placement also breaking the chains' order, balance and count, each fault named; stitched equivalence 4,346 points; early sign-off passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

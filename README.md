@@ -44,7 +44,10 @@ against `fabric_clk` now times them. Both layouts meet them with the
 margins of [runs/reset_release.rst](runs/reset_release.rst) and needed no
 ECO. A clean clone of commit ad4a72b rebuilt and signed off both releases
 with `make signoff` (run 39), and the `--release` run on 5.0 passed there
-(run 40).
+(run 40). CI holds release 5.0's stitched layout to its floorplan and scan
+targets and its constraints to every mode, and shows both checks failing on
+broken inputs (run 43, a clean clone of commit dd4bdc3,
+[runs/placed_checks_5_0.rst](runs/placed_checks_5_0.rst)).
 
 Release 5.0 is the portrait part for the processor's row floorplan: release
 4.0's function at 160 MHz, IDCODE `0x60001001`, in a core of 1,738.56 x
@@ -256,6 +259,7 @@ targets of its own:
 | SRAM clock latency target | the registers' median less 0.25 ns | SRAM pins 1.605 to 1.708 ns against 1.642 ns at the tree stage | tree stage | closed |
 | Hold buffers | 10% of cell area | 566 cells, 5,919 um2, 0.65% | `make v5_0-backend-checks` | closed |
 | Static IR | within its limits at 1.25 times the workload power and over MBIST at 160 MHz, with the row floorplan's taps | 0.606% (7.28 mV) at the workload; 0.697% (8.37 mV) at 98.27 mW over the March run | sign-off run 27, `make v5_0-mbist` | closed |
+| Placed layout in CI against the floorplan and scan targets | utilization, keep-outs, pin edges, macro orientation, chains (16 within 2%, lockups at clock changes), routing layers; no unconstrained endpoint, name that matches nothing, illegal macro or unconnected supply | stitched layout 52.79% (accepted 52.3% to 53.3%, the final band less 5.0's growth after stitching), 9 of 9 items, 16 chains of 446 to 447 flops with 7 lockups; constraints pass in all four modes, with 134 MBIST launch-word clock pins in func behind gates that func holds shut counted apart; each of the nine items fails on the broken placement, which also breaks the chains' order, lockups, balance and count, and both constraint items fail on broken constraints | run 43 (CI, commit dd4bdc3), `make v5_0-placed-checks v5_0-placed-checks-bad` | closed |
 | Spare cells | about 1%, every cell within 150 um, a buffer in every cluster | 618 cells in 103 clusters, 1.14%; farthest cell 147.0 um | `make v5_0-backend-checks v5_0-spares-bad` | closed |
 | Scan and test | 16 chains within 2%, ordered by the new placement, lockups, gates open in shift; shift, reset, MBIST at 160 MHz and scan write-then-read on the final netlist with and without delays; MBIST under 40,000 cycles | 446 to 447 flops, each chain on a stretch of the core; every run passes | `make v5_0-netsim v5_0-sdf-sim` | closed |
 | Equivalence | full proof, fails on a bad netlist and on 4.0's IDCODE | 4,346 compare points proved; fails with the access gate tied open, and on the RTL with 4.0's IDCODE at `u_tap.data_shift[12]`, `[28]` and `[29]` | `make v5_0-equivalence v5_0-equivalence-gate-bad v5_0-equivalence-bad`, sign-off run 27 equiv | closed |
@@ -275,15 +279,17 @@ The test command is `make ci`. It runs the reference model's checks, the
 patches, register packages and benches of releases 4.0 and 5.0 at 6.25 ns
 with the sign-off's lock, design and bench checks, coverage and mutants on
 5.0, the clock gates' unit test and its failure on a broken wrapper, and
-5.0's flow through global placement and scan stitching with the equivalence
-proof of the stitched netlist and the early sign-off on its DEF. CI calls it
-from `.ci/run`.
+5.0's flow through global placement and scan stitching with the placed-design
+checks of the stitched layout and their broken cases, the equivalence proof
+of the stitched netlist and the early sign-off on its DEF. CI calls it from
+`.ci/run`.
 
 | Target | What it does |
 |---|---|
 | `make v5_0-views` | release 5.0, the portrait part: patched sources, their synthesis with the expected clock latency, every layout stage at 6.25 ns in `build/v5_0/` (turned macro pairs, SRAM clock latency target, repeaters of the MBIST enable), the final stage and the hand-off set; `V50_ARRANGEMENT=staggered` and `V50=build/...` rebuild the floorplan record's other arrangement in a folder of its own |
 | `make v5_0-handoff` | copies a new 5.0 hand-off set into `handoff_5_0/` |
 | `make v5_0-early v5_0-equivalence-stitched` | the stitched layout's DEF for the early sign-off, and the equivalence proof of the stitched netlist |
+| `make v5_0-placed-checks v5_0-placed-checks-bad` | the stitched layout against 5.0's floorplan and scan targets (utilization, macro arrangement, orientation and legality, keep-outs, pin edges, routing layers, supplies, chains) and each mode's constraints against the netlist (no name that matches nothing, no unconstrained endpoint or unclocked register), then both checks on broken copies, where every item must fail |
 | `make v5_0-probe v5_0-timing-record v5_0-ideal-record` | the floorplan record's global route, congestion and wire length, and the placement's timing by class with the expected latency and with ideal clocks |
 | `make v5_0-expected-latency` | writes `constraints/v5_0/expected_latency.sdc` from 4.0's routed tree |
 | `make v5_0-backend-checks v5_0-outline-bad v5_0-spares-bad` | clock insertion and skew, hold-buffer share, utilization, scan enable arrival, spare reach, and the outline and pin edges against 4.0's pins, with the outline check's failure on 4.0's layout and the spare check's on a broken one |
@@ -410,8 +416,9 @@ or known and stay listed:
   a port named in the limits' port entries no input delay, so long as a
   max delay bounds the port: with the limits that name `fabric_rst_n`, it
   passed the constraints of d2bd1c7, which gave that port none, 40 of 40
-  items (run 33), and only the constrained check's note named the port. It
-  cannot be the check that fails before the fix. `make v5_0-reset-release
+  items (run 33), and only the constrained check's note named the port.
+  Tried again with the same signoff 1.6d on 5.0's stitched DEF (run 42), it
+  passed again. It cannot be the check that fails before the fix. `make v5_0-reset-release
   v5_0-reset-release-bad` (and the 4.0 pair) stand in for it: every bus
   slave register that `fabric_rst_n` clears must have a recovery and a
   removal check started by `fabric_clk`, and the check fails with the
@@ -427,12 +434,14 @@ or known and stay listed:
   the build with it. The checks themselves run on 4.0 and 5.0, whose make
   files show the spare, outline and reset-release checks failing on broken
   inputs.
-- CI no longer runs the placed-design checks (`flow/check_placed.tcl` and
-  `flow/check_constraints.tcl`, with the broken placement that must fail
-  them). They are written for release 1.0's floorplan and left CI with it:
-  run on 5.0's stitched layout, the placed check fails its macro arrangement
-  and pin items, which describe 1.0's landscape floorplan. CI runs 5.0's flow
-  to stitching with the equivalence proof and the early sign-off instead.
+- CI's placed-design check of 5.0 holds the stitched layout, not the final
+  one. Its utilization band rests on the growth of one layout after
+  stitching, and it measures neither the core's aspect ratio nor the die
+  area, which the floorplan stage requires and the outline check of the
+  final layout measures in `make signoff`. Its constraint check accepts an
+  unclocked register behind a clock gate that the mode holds shut, which in
+  func are the 134 MBIST launch words, timed in mbist
+  ([runs/placed_checks_5_0.rst](runs/placed_checks_5_0.rst)).
 - The Liberty views of 4.0 and 5.0 carry a hold arc of `fabric_rst_n`
   against `core_clk`, which the block's constraints do not check, since the
   release reaches the core domain through a reset synchronizer. The chip's
